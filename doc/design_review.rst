@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and worked from the requirements and
+the plan alone. Each row is a fault that they showed with a concrete case. The plan was changed for every one, and the
+specification (Adamite-FLD interface specification) carries the fixed rule. Rows 12 to 17 came from a second reading of
+the plan and the requirements, done before the RTL was written, and each also held for the plan as first drawn.
+
+The last column names the testbench run (``+test=NAME`` in ``design.json``) or the model that shows the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One maintenance engine for both banks cannot keep up with back-to-back new sessions, and a set waiting on a busy
+       bank stops all work on the other bank.
+     - high
+     - One sequencer per bank. A lookup repeating the previous key reuses its read, so its bank is free for maintenance.
+       The specification states the sustained insert rate and the busy-bank limit.
+     - ``insert_rate`` (rate and drops), ``bank_busy``
+   * - 2
+     - With the window full, a request right behind a dropped insert looked for a window entry that was never written
+       and took another engine.
+     - high
+     - The engine is forwarded from the selection register one stage ahead, whether or not the insert was stored, and
+       both results report the drop.
+     - ``race``
+   * - 3
+     - For a destination-translated session the reply key was computed from the wrong tuple, so one direction never
+       found the other's entry once an entry had aged out.
+     - high
+     - A NAT-side flag in the request selects the reply tuple, ``{dst, nat}`` or ``{nat, src}``.
+     - ``nat``
+   * - 4
+     - The victim rule "oldest, lowest way first" took the newest entry when all ages were equal, so two new sessions in
+       one set evicted each other, and a session without NAT overwrote its own forward entry with its reply entry.
+     - high
+     - Ties go to a rotating way pointer per bank that moves past each way written.
+     - ``set_fill``, pipeline model
+   * - 5
+     - A window entry was freed when one key was written, and a reply that had read the set just before that write missed
+       both the table and the window.
+     - medium
+     - A key stays matchable until every lookup that read the set before its write has compared, and the entry is freed
+       only when both keys are past that point.
+     - ``race``, pipeline model
+   * - 6
+     - The start index taken from the low key bits could not reach the upper half of a 256-entry indirection table and
+       weighted a 96-entry table unevenly.
+     - medium
+     - The start index scales a 16-bit value by ``IT_ENTRIES``.
+     - ``config`` (start histogram)
+   * - 7
+     - A ready output from a synchronously reset flop stayed high at the first edge of a reset, so a transfer was counted
+       as taken and then lost.
+     - medium
+     - ``req_ready`` is gated by the core reset synchronizer and ``crd_ready`` by the fabric reset synchronizer (row 17
+       changes how the core reset reaches ``crd_ready``).
+     - ``reset_core``, ``reset_fab``
+   * - 8
+     - Maintenance wrote a corrupted way back with fresh parity, so the session moved silently to another engine.
+     - medium
+     - Maintenance reads check parity and write a bad way back as zero. A lookup treats it as a miss and reports it.
+     - ``parity_age``
+   * - 9
+     - The latency was counted as nine cycles, but the ten register ranks give ten.
+     - medium
+     - Latency 10, one stage of margin against the limit of 11.
+     - ``workload`` (latency figure)
+   * - 10
+     - The 12-bit load counter wrapped to zero after 4,096 dispatches without credits, and new sessions went to a
+       stalled engine.
+     - medium
+     - Loads saturate at 4,095 as well as at 0.
+     - ``credits``
+   * - 11
+     - After a core reset alone, credits for earlier work made a counter read show a value near 65,000.
+     - low
+     - The read is a signed 16-bit number, and the integration notes ask for the fabric to be reset with the core.
+     - ``reset_core``
+   * - 12
+     - A run of identical lookups reused a miss read before the insert was written, so once the key left the window a
+       later lookup selected again and could move the session to another engine. A configuration write to the set was
+       likewise hidden.
+     - high
+     - Reuse ends after any write to the set, by maintenance or configuration, and reuse also needs the same
+       orientation. The hand-over rule keeps the key in the window until the last lookup on the old read has compared.
+     - ``race``, pipeline model
+   * - 13
+     - With one-way traffic only the forward entry was refreshed, so the reply entry of a live NAT session aged out and
+       the next reply selected a new engine and overwrote the forward entry.
+     - high
+     - A hit on an aged way queues refreshes for both the original and the reply key.
+     - ``nat``
+   * - 14
+     - When an insert was dropped, the reply of a NAT session started its search from its own signature and normally
+       reached another engine.
+     - medium
+     - The start index uses the sum of both keys' signature bits, which is the same in both directions.
+     - ``race``, ``insert_rate``
+   * - 15
+     - A fabric reset cleared the credit input register, losing a credit whose handshake had completed, so the engine's
+       load stayed high until a core reset.
+     - medium
+     - The fabric reset only lowers ``crd_ready``. A credit already taken still goes through the crossing.
+     - ``reset_fab``
+   * - 16
+     - The reply verdict was zero for every NAT reply, and without NAT it depended on which of two matching ways hit
+       select took.
+     - medium
+     - The entry stores a reply flag (the age shrinks to five bits), the verdict reports it for table and window hits,
+       and hit select prefers the way whose direction equals the request's orientation.
+     - ``nat``, ``race``
+   * - 17
+     - A core reset pulled ``crd_ready`` low asynchronously while the fabric kept running, so the sender could see a
+       handshake half taken.
+     - medium
+     - On a core reset the fabric side first lowers ``crd_ready`` from a ``fab_clk`` flop and acknowledges, and only
+       then does the core's internal reset take effect. The minimum reset length includes this.
+     - ``reset_core``, ``reset_both``

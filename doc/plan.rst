@@ -1,0 +1,222 @@
+Adamite-FLD plan
+================
+
+Adamite-FLD is the flow dispatcher of the inline inspection processor. The processor has four of them, one for each
+inline 400GbE port pair, so both directions of a session reach the same instance. Each cycle of the 1.2 GHz core clock
+the block takes one request from the parser on its west edge, finds the session in a four-way pin table, and sends a
+result naming one of 64 engines out of its east edge, ten cycles later. 1.2 G lookups per second carry two 400GbE
+streams of minimum-size packets. The engines return credits on their own 1.0 GHz fabric clock at the south edge, and the
+block steers new sessions away from engines that have too much work outstanding.
+
+This document is the specification of the block as built: units, pipeline, clocks, resets, test, floorplan and power.
+What is visible at the ports is specified in the Adamite-FLD interface specification, and the faults found in the first
+plan and their fixes are in the design review.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - contents
+   * - canonicalize and hash, twice
+     - ``fld_canon_hash`` (``u_hash_orig``, ``u_hash_reply``)
+     - endpoint ordering (P1) and a 58-bit CRC key (P2)
+   * - pin table
+     - ``fld_pin_table``
+     - eight ``fld_sram_256x64`` (bank 0 and 1, ways 0 to 3), the bank multiplexers, and one ``fld_way_match`` per way
+   * - pending-key window
+     - ``fld_pending_window``
+     - 16 entries holding both keys of each insert not yet in the table
+   * - engine selection
+     - ``fld_engine_select``
+     - ``IT_ENTRIES`` six-bit entries in flops, registered eligibility, a circular first-eligible search
+   * - work counters
+     - ``fld_work_counters``
+     - two ``fld_rf_64x64`` (issued and returned), 64 twelve-bit loads in flops, the credit update
+   * - credit receiver
+     - ``fld_credit_fifo``
+     - the credit input register and an eight-entry asynchronous FIFO with Gray pointers
+   * - insert, aging and configuration
+     - ``fld_maint``
+     - one sequencer per bank, refresh queues, aging walkers, configuration registers, the initialization pass
+   * - reset control
+     - ``fld_reset_ctrl``
+     - reset synchronizers of both domains and the core reset hand-shake with the fabric side
+
+SRAMs, clock gates and synchronizers are reached only through their wrappers (``fld_sram_256x64``, ``fld_rf_64x64``,
+``fld_clock_gate``, ``fld_sync`` and ``fld_reset_sync``).
+
+Pipeline
+--------
+
+Every request passes ten register ranks. Nothing stalls, so the latency is ten cycles for every request, one below the
+limit of eleven.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - P0 IN
+     - port registers at the west edge
+   * - P1 CANON
+     - endpoint ordering of the original and the reply tuple
+   * - P2 HASH
+     - both keys
+   * - P3 ADDR
+     - bank decode, read-reuse decision, SRAM inputs of the lookup bank; the idle bank takes maintenance; start index
+   * - P4 READ
+     - SRAM data, bank multiplexer, signature compare and parity in each way channel, per-way results registered
+   * - P5 CHECK
+     - hit select, window compare against all 16 entries and against the insert in P6, first-eligible search
+   * - P6 SEL
+     - indirection-table read for a miss, insert into the window, configuration register access
+   * - P7 COUNT
+     - engine registered, counter read addresses
+   * - P8 DATA
+     - counter data, increment with bypass, write; configuration read data
+   * - P9 OUT
+     - result registers at the east edge
+
+Two loops cannot be pipelined away without breaking the fixed latency. The window check in P5 must see the insert of
+the request directly ahead, which is decided in the same cycle, so it stays in one cycle. The counter read-modify-write
+feeds back on itself, so the write of one request is bypassed into the read of the next.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At the slow corner (SS, 0.63 V, 100 C) the 833 ps period leaves about 670 ps of logic per stage, after 25 ps of setup
+uncertainty, 5% on-chip variation on the clock and data paths (about 40 ps), and about 100 ps of flop clock-to-output
+and setup. The SRAM clock-to-output is 218 ps in its typical-only view and 240 ps with the 10% derate that such a view
+gets, so P4 has about 430 ps for the bank multiplexer, the 49-bit compare and the parity tree. These SRAM figures are
+estimates, because the macros have typical views only.
+
+The port budgets leave the parser 333 ps of each cycle on the west edge and the engine fan-out 417 ps on the east edge.
+Every input and output port is registered, so the block uses only the register's own setup or clock-to-output and the
+wire to its pin. The credit inputs have 450 ps of the 1.0 GHz fabric clock.
+
+Sizing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - pin-table macros
+     - 5,618 um2
+     - eight ``fakeram_256x64`` of 16.72 by 42.0 um
+   * - counter macros
+     - 468 um2
+     - two ``fakeregfile_64x64`` of 8.36 by 28.0 um
+   * - standard cells (planned)
+     - 6,500 um2
+     - about 50,000 placed cells, an estimate to be replaced by the first synthesis
+   * - core area at 53%
+     - 23,750 um2
+     - (6,500 + 6,086) / 0.53
+   * - core outline
+     - about 135 by 176 um
+     - height to width 1.3, so width = (23,750 / 1.3) ^ 0.5
+   * - flops
+     - about 7,700
+     - pipeline (about 3,000), window (about 2,200), indirection table and eligibility (about 900), loads (770), rest
+   * - hold buffers on macro inputs
+     - about 3,700
+     - about 740 macro inputs, each needing about 50 ps of hold at every corner, about five buffers each
+
+``IT_ENTRIES`` moves the size most, because each entry adds six flops, an eligibility flop and a 64-to-1 multiplexer
+of the over-threshold bits. It is set from the first synthesis so that the block comes nearest 50,000 placed cells,
+within the accepted range of 64 to 256. Throughput does not depend on it.
+
+Floorplan
+---------
+
+The outline is a rectangle with height to width 1.3 to 1, sized for 53% utilization. The west edge carries the 482
+request pins, the east edge the 98 result pins, the south edge the credit interface with ``fab_clk`` and ``fab_rst_n``,
+and the north edge ``core_clk``, ``core_rst_n`` and the scan ports.
+
+The eight pin-table macros stand in two rows, ways 0 and 1 in the north row and ways 2 and 3 in the south row. Each way
+is a pair: the bank 0 macro mirrored (MY, pins east), a 16 um way channel, and the bank 1 macro unmirrored (R0, pins
+west). A pair is 16.72 + 16 + 16.72 = 49.4 um wide, and the two pairs of a row stand back to back with their pinless
+edges together, so a row is 98.9 um wide. The way channel holds that way's ``fld_way_match``, the address and
+write-data drivers of both macros and their hold buffers. It is wider than 14 um, so its rows still get well taps, and
+it keeps room for the direction check that the ECO adds there.
+
+The rows are about 30 um apart. The band between them carries the west-to-east request path: hit select, the pending
+window and the maintenance sequencers. Canonicalize and hash sit in the west strip next to the request pins, and engine
+selection and the result registers in the east strip next to the result pins. The two counter memories, the loads and
+the credit FIFO sit along the south edge east of centre, beside the credit pins. Macros are placed flush with the core
+edge or at least 14 um from it, because narrower rows get no taps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - reaches
+   * - ``core_clk``
+     - 833 ps
+     - 25 ps
+     - 8 ps
+     - every register but the fabric side, all ten macros
+   * - ``fab_clk``
+     - 1,000 ps
+     - 30 ps
+     - 8 ps
+     - the credit input register, the FIFO write side, the fabric-side reset flops
+   * - both, scan shift
+     - 10 ns
+     - 25 and 30 ps
+     - 8 ps
+     - the same registers, with ``scan_en`` high
+
+The two clocks are asynchronous. The only crossings are the FIFO pointers, in Gray code through two-stage
+synchronizers, the FIFO words, which are read only behind the synchronized write pointer, and the reset hand-shake
+signals, each through a two-stage synchronizer. Each crossing is bounded to one core period with a maximum delay
+constraint, so the data cannot arrive later than the pointer that qualifies it.
+
+The core clock enters at the north edge. The macros' clock pins hang on the register tree rather than on a tree of
+their own, so the SRAMs are clocked together with the flops that drive and read them. The registers on port paths are
+held within 30 ps of the mean clock arrival at every corner, and the port budgets count from that mean.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through synchronizers. Functional flops have synchronous resets,
+because the kit's scan flops have none. The core reset is not applied to the core until the fabric side has lowered
+``crd_ready`` at a ``fab_clk`` edge and acknowledged, so the fabric never sees ``crd_ready`` change between its clock
+edges. The fabric reset only lowers ``crd_ready``. The interface specification gives the sequences and the minimum
+lengths.
+
+Test
+----
+
+Every functional flop is a scan flop. There are 16 chains on ``core_clk``, balanced within one flop, and one on
+``fab_clk``, so no chain crosses a domain. Synchronizers and the reset control flops stay off the chains. Registers with
+an enable and at least eight flops are clocked through ``fld_clock_gate``, an integrated clock gate whose test enable is
+``scan_en``. In shift mode both clocks run at 100 MHz with ``scan_en`` high.
+
+Power
+-----
+
+The grid uses M1 and M2 rails, M5 and M6 straps and a mesh on M8 and M9, fed at a chip-level bump pitch. Each 256x64
+macro counts 5 mW and each 64x64 macro 3 mW. The static drop limit is 3% of the supply on each rail. The block is one
+flat level, so the whole limit is its own.
+
+ECO
+---
+
+The ECO revision adds a configuration bit under which a way hits only when its stored direction equals the request's
+canonical orientation, so a forward entry stops claiming a colliding reply, while window matches keep priority. The
+change sits in ``fld_way_match`` and the control register, about 40 gates and two flops. The base design already
+carries the orientation to every way channel and leaves placement room there.
