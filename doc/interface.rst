@@ -345,9 +345,10 @@ Loads are 12 bits and saturate at 0 and 4,095. A dispatch and a credit on one en
 as ``load + 1 - count``, saturated once.
 
 A counter read returns ``issued - returned`` as a signed 16-bit number, sign-extended to 64 bits. It counts every lookup
-taken before the read. A credit is counted by a read if its core-side update finished before the read reached stage P7.
-The core takes credits from the crossing in order, at most one per cycle, and never in the P7 slot of a configuration
-request. The time between a credit's handshake on ``fab_clk`` and its core-side update depends on the phase of the two
+taken before the read. The core takes credits from the crossing in order, at most one per cycle, and never in the P7
+slot of a work-counter read, which needs the read port. A credit taken from the crossing in cycle *t* updates
+``returned`` and the load at the end of cycle *t* + 1. A read whose P7 is cycle *t* + 1 or later counts it, and
+``over`` reflects it from cycle *t* + 3. The time between a credit's handshake on ``fab_clk`` and its core-side update depends on the phase of the two
 clocks, so the order of a credit and a read, or of a credit and an eligibility decision, that fall within that time is
 free. A reset of the core alone with work outstanding makes later reads negative, so the fabric should be reset together
 with the core.
