@@ -182,7 +182,7 @@ Result
      - a miss with opcode 0 found the window full, or the request matched such an insert one stage ahead
    * - 4
      - overload
-     - engine selection found no eligible entry
+     - a miss found no eligible entry in engine selection
    * - 5
      - reply
      - the entry that gave the engine was written for the session's reply key
@@ -209,7 +209,8 @@ Keys
 Each request has two keys, one for its own tuple (the original key) and one for the tuple of the packet that answers it
 (the reply key). An endpoint is ``{addr, port}`` read as a 144-bit unsigned number. A tuple has a first and a second
 endpoint and a protocol. It is canonicalized by putting the lower endpoint first, and its orientation is 1 when the first
-endpoint is the higher one (the endpoints were swapped). Equal endpoints give orientation 0. The canonical tuple is
+endpoint is the higher one (the endpoints were swapped). Equal endpoints give orientation 0, so a packet sent from an endpoint to itself has the same key and orientation in
+both roles and its two window keys are identical. The canonical tuple is
 ``T[295:0] = {lo_addr, lo_port, hi_addr, hi_port, protocol}``.
 
 .. list-table::
@@ -296,18 +297,20 @@ verdict says inserted. If all 16 entries are in use, nothing is stored and the v
 never inserts and sets neither bit.
 
 A request directly behind an insert (one cycle later) that matches it takes the insert's engine, whether or not the
-insert found a free entry. If the insert was dropped, the follower's verdict says window hit and insert dropped. The
-follower does not insert. A request two or more cycles behind a dropped insert finds no entry and selects an engine of
+insert found a free entry. If the insert was dropped, the follower's verdict says window hit and insert dropped, whatever
+the follower's opcode. The follower does not insert. A request two or more cycles behind a dropped insert finds no entry and selects an engine of
 its own, which is the same engine unless the indirection table or the loads changed, because both directions of a
 session start the search at the same entry.
 
 Read reuse
 ~~~~~~~~~~
 
-A lookup does not read the SRAMs when the request directly ahead of it was a lookup with the same original key and the
+A lookup does not read the SRAMs when the request taken in the cycle directly before it was a lookup with the same original key and the
 same orientation, and no write, by maintenance or by configuration, has been made to that set since the read being
 reused. It reuses that read, and its bank counts as idle for maintenance in that cycle. A run of identical lookups
-reuses one read until a write to the set occurs, after which the next lookup reads again.
+reuses one read until a write to the set occurs, after which the next lookup reads again. An empty slot or a
+configuration request ends a run. A maintenance write in the same cycle as a reusing lookup counts as after its read,
+so the lookup behind it reads again.
 
 Window to table hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -405,7 +408,8 @@ Configuration space
      - 0
      - [11:0]
 
-Unused addresses read 0, and writes to read-only or unused addresses are ignored. A configuration request does not
+Register bits above each field read 0. A load read is sampled like a counter read, after every dispatch of the requests
+ahead of it. Unused addresses read 0, and writes to read-only or unused addresses are ignored. A configuration request does not
 look anything up and is not dispatched. It takes both banks in its stage P3, where a pin-table word is read or written,
 and both counter read ports in its stage P7. Registers and the indirection table are written at the end of its stage
 P6 and read in P6. Requests behind a configuration write therefore see it in request order, with the eligibility delay
@@ -417,37 +421,46 @@ Maintenance
 Each bank has its own maintenance sequencer, which reads a set and writes it back in cycles when no lookup reads that
 bank. Bank *b* is idle in a cycle when the request in stage P3 is a lookup of the other bank, a lookup that reuses a read,
 or no request. A configuration request and the initialization pass keep both banks busy. A sequencer has one operation
-in flight. It reads the set in an idle cycle *r*, chooses the ways by the end of cycle *r* + 1, writes in an idle cycle
-*w* of at least *r* + 2, and can start the next operation in cycle *w* + 1.
+in flight. It picks the operation in an idle cycle *r* and reads the set in that cycle, chooses the ways from the read
+data, writes in the first idle cycle *w* at or after *r* + 2, and can start the next operation in cycle *w* + 1. A
+cancelled operation reads its set again in the next idle cycle.
 
 Operations are taken in this order: insert keys, then refreshes, then aging.
 
 * Insert. Each key of a window entry is written by the sequencer of its own bank, oldest entry first and key 1 before
   key 2. When both keys of an entry are in one set, one operation writes both. A key takes a valid way with a good
   parity, the same signature and the same direction if there is one, else an invalid way or a way with a parity error,
-  else the way with the largest age. Ties go to the first candidate at or after the bank's rotating way pointer, which
-  moves to the way after each way written. The second key of a pair never takes the first key's way. The entry written
+  else the way with the largest age. Ties go to the first candidate at or after the bank's rotating way pointer. The
+  pointer moves only on insert writes, to the way after the last way written, and the second key of a pair searches
+  from the way after the first key's way, which it never takes. The entry written
   is valid, with the key's signature, the engine, the key's orientation as direction, reply flag 0 for key 1 and 1 for
   key 2, age 0 and parity.
 * Refresh. A table hit on a way whose age is not zero queues a refresh of the request's original key and of its reply
   key, so that one-way traffic keeps the reply entry alive too. Each bank has a four-deep refresh queue. A key already in
   its queue is not queued again, and a key that finds its queue full is dropped. A refresh sets the age to zero on every
-  valid, good-parity way of the set that holds the key's signature.
+  valid, good-parity way of the set that holds the key's signature. A refresh is queued at the end of the hit's P5, also when a window hit gives the engine,
+  the original key before the reply key, and identical keys once. A refresh taken from the queue in the same cycle
+  frees its place first.
 * Aging. When ``AGE_PERIOD`` is not zero, each bank requests an aging step every ``AGE_PERIOD`` cycles and keeps the
-  request until it is served. A step takes the bank's next set, in order from 0 to 255, adds one to the age of every
-  valid, good-parity way, and writes a way that was already at age 31 as invalid.
+  request until it is served, also when ``AGE_PERIOD`` is then set to 0. Writing ``AGE_PERIOD`` restarts the count. A step takes the bank's next set, in order
+  from 0 to 255 starting at 0 after reset, adds one to the age of every valid, good-parity way, and writes a way that
+  was already at age 31 as zero. Clean invalid ways are never rewritten, and a refresh writes only the ways whose age
+  changes.
 
 Every maintenance read checks the parity of all four ways. A way with a parity error is written back as zero, never with
-fresh parity, and counted in ``STATUS``.
+fresh parity, and counted once in ``STATUS`` when it is written back (an operation that is cancelled counts nothing).
+The count of dropped inserts in ``STATUS`` counts misses whose insert found the window full, not the requests behind
+them that inherit the drop.
 
 Sustained rate and limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Lookups leave one bank idle in each cycle, and an insert needs a read and a write in its bank for each key. A session
-with NAT, whose keys usually lie in different sets, takes four idle-bank cycles, so the window empties at about one
-insert every four cycles when lookups arrive in every cycle. A session without NAT needs two. A burst of new sessions at
-one per cycle fills the 16-entry window after about 21 of them, and from then on about three in four inserts are
-dropped until the burst ends. A bank that is read by a lookup in every cycle, without reuse, gets no maintenance at all,
+with NAT, whose keys usually lie in different sets, takes four idle-bank cycles, and a session without NAT two, so at
+best the window empties at one NAT insert every four cycles or one plain insert every two. The sequencer's own
+read-to-write spacing lowers this further. The testbench's ``insert_rate`` run, a burst of new sessions at one per
+cycle, measures 19.3% of cycles for NAT sessions and 38.1% for plain ones, and the window is full after 19 sessions;
+from then on about four in five NAT inserts are dropped until the burst ends. A bank that is read by a lookup in every cycle, without reuse, gets no maintenance at all,
 so its inserts wait in the window while the other bank's inserts go on.
 
 Where requests meet
