@@ -124,3 +124,32 @@ The last column names the testbench run (``+test=NAME`` in ``design.json``) or t
      - On a core reset the fabric side first lowers ``crd_ready`` from a ``fab_clk`` flop and acknowledges, and only
        then does the core's internal reset take effect. The minimum reset length includes this.
      - ``reset_core``, ``reset_both``
+
+Open weaknesses
+---------------
+
+These were found while writing the bench and the RTL. They are accepted for now and listed so that they are not lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 20
+
+   * - #
+     - case
+     - severity
+     - reason for no fix
+     - covered by
+   * - 18
+     - The rotating way pointer is one per bank, so inserts into other sets of the bank move it. When a set holds four
+       entries of equal age, a new session can still evict the newest of them, a weaker form of row 4.
+     - low
+     - A pointer per set would cost 512 two-bit fields in the entries or in flops. The case needs a full set of equal
+       ages, which aging separates within one aging pass.
+     - ``set_victim`` shows the pointer order when no other set is written
+   * - 19
+     - A packet sent from an endpoint to itself has two identical keys with the same orientation, so its window entry
+       holds one key twice.
+     - low
+     - The rules still give one engine for it. No test uses such a tuple.
+     - none
+
