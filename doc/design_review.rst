@@ -42,7 +42,7 @@ The last column names the testbench run (``+test=NAME`` in ``design.json``) or t
        one set evicted each other, and a session without NAT overwrote its own forward entry with its reply entry.
      - high
      - Ties go to a rotating way pointer per bank that moves past each way written.
-     - ``set_fill``, pipeline model
+     - ``set_victim``, pipeline model (pair rule and pointer order only)
    * - 5
      - A window entry was freed when one key was written, and a reply that had read the set just before that write missed
        both the table and the window.
@@ -55,14 +55,14 @@ The last column names the testbench run (``+test=NAME`` in ``design.json``) or t
        weighted a 96-entry table unevenly.
      - medium
      - The start index scales a 16-bit value by ``IT_ENTRIES``.
-     - ``config`` (start histogram)
+     - ``workload`` (every entry starts a search, half of them in the upper half)
    * - 7
      - A ready output from a synchronously reset flop stayed high at the first edge of a reset, so a transfer was counted
        as taken and then lost.
      - medium
      - ``req_ready`` is gated by the core reset synchronizer and ``crd_ready`` by the fabric reset synchronizer (row 17
        changes how the core reset reaches ``crd_ready``).
-     - ``reset_core``, ``reset_fab``
+     - ``reset_core``, ``reset_fab``, ``reset_both``
    * - 8
      - Maintenance wrote a corrupted way back with fresh parity, so the session moved silently to another engine.
      - medium
@@ -116,14 +116,14 @@ The last column names the testbench run (``+test=NAME`` in ``design.json``) or t
      - medium
      - The entry stores a reply flag (the age shrinks to five bits), the verdict reports it for table and window hits,
        and hit select prefers the way whose direction equals the request's orientation.
-     - ``nat``, ``race``
+     - ``set_victim``, ``race``
    * - 17
      - A core reset pulled ``crd_ready`` low asynchronously while the fabric kept running, so the sender could see a
        handshake half taken.
      - medium
      - On a core reset the fabric side first lowers ``crd_ready`` from a ``fab_clk`` flop and acknowledges, and only
        then does the core's internal reset take effect. The minimum reset length includes this.
-     - ``reset_core``, ``reset_both``
+     - ``reset_core``, ``reset_both``, and a port monitor in every run
 
 Open weaknesses
 ---------------

@@ -430,7 +430,7 @@ Operations are taken in this order: insert keys, then refreshes, then aging.
 * Insert. Each key of a window entry is written by the sequencer of its own bank, oldest entry first and key 1 before
   key 2. When both keys of an entry are in one set, one operation writes both. A key takes a valid way with a good
   parity, the same signature and the same direction if there is one, else an invalid way or a way with a parity error,
-  else the way with the largest age. Ties go to the first candidate at or after the bank's rotating way pointer. The
+  else the way with the largest age. Ties go to the first candidate at or after the bank's rotating way pointer, which is 0 after reset. The
   pointer moves only on insert writes, to the way after the last way written, and the second key of a pair searches
   from the way after the first key's way, which it never takes. The entry written
   is valid, with the key's signature, the engine, the key's orientation as direction, reply flag 0 for key 1 and 1 for
