@@ -1,0 +1,29 @@
+# Electrical repair and detailed placement
+source flow/load.tcl
+read_db $out/5_1_global.odb
+read_flow_constraints
+set_flow_parasitics
+set_flow_dont_use
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+report_stage 5_2_repair
+
+# The detailed placer takes a density-limited blockage for a full one and would empty the way channels, so
+# their blockages turn soft once global placement has spread the cells.
+foreach blockage [[ord::get_db_block] getBlockages] { $blockage setSoft }
+
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+report_stage 5_2_place
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -corner $report_corner \
+  > $out/5_2_place_paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -corner $report_corner \
+  >> $out/5_2_place_paths.rpt
+write_db $out/5_2_place.odb

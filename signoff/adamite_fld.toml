@@ -1,0 +1,78 @@
+include = "signoff/adamite_fld.limits.toml"
+design = "design.json"
+
+[vars]
+final = "build/adamite_fld/6_final"
+
+[files]
+synth = "build/adamite_fld/1_synth.v"
+odb = "$final.odb"
+gds = "$final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/adamite_fld_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/adamite_fld_shift.sdc"]
+
+# Macros, with typical views only
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every functional flop for its scan twin and stitches the chains after global placement, so the RTL's scan ports are rewired"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_credit_fifo.write_gray_q", "u_credit_fifo.read_gray_q"]
+reason = "credit FIFO pointers, Gray-coded, each through a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_credit_fifo.entry_q"]
+reason = "credit FIFO words, read on core_clk only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.acknowledge_q", "u_maint.init_active_q", "core_rst_n"]
+reason = "reset handshake: the core reset request and the initialization state into fab_clk, the fabric acknowledge into core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+reason = "both resets assert asynchronously and are released through reset synchronizers in each clock they reach"
+
+# Bump feed points on the M9 straps, each rail's bumps 50 um apart with 16 um pads, as the power grid stage
+# lists them in build/adamite_fld/3_pdn_sources.toml
+[power]
+mode = "func"
+sources.VDD = [
+  ["M9", 24.160, 25.000], ["M9", 32.160, 25.000], ["M9", 24.160, 75.000], ["M9", 32.160, 75.000],
+  ["M9", 24.160, 125.000], ["M9", 32.160, 125.000], ["M9", 24.160, 175.000], ["M9", 32.160, 175.000],
+  ["M9", 72.160, 25.000], ["M9", 80.160, 25.000], ["M9", 72.160, 75.000], ["M9", 80.160, 75.000],
+  ["M9", 72.160, 125.000], ["M9", 80.160, 125.000], ["M9", 72.160, 175.000], ["M9", 80.160, 175.000],
+  ["M9", 120.160, 25.000], ["M9", 128.160, 25.000], ["M9", 120.160, 75.000], ["M9", 128.160, 75.000],
+  ["M9", 120.160, 125.000], ["M9", 128.160, 125.000], ["M9", 120.160, 175.000], ["M9", 128.160, 175.000],
+]
+sources.VSS = [
+  ["M9", 44.160, 50.000], ["M9", 52.160, 50.000], ["M9", 44.160, 100.000], ["M9", 52.160, 100.000],
+  ["M9", 44.160, 150.000], ["M9", 52.160, 150.000], ["M9", 100.160, 50.000], ["M9", 92.160, 50.000],
+  ["M9", 100.160, 100.000], ["M9", 92.160, 100.000], ["M9", 100.160, 150.000], ["M9", 92.160, 150.000],
+]
