@@ -4,7 +4,7 @@
 // pending-key window in P5 and select an engine in P6. Configuration requests take the
 // same slots and return their read data in the result.
 module adamite_fld #(
-  parameter int IT_ENTRIES = 128
+  parameter int IT_ENTRIES = 64
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -90,22 +90,12 @@ module adamite_fld #(
   assign handle = p0_request_q[39:16];
   assign flags = p0_request_q[15:0];
 
-  // P1 and P2: canonicalize and hash, with the reply tuple picked by the NAT side
-  logic         nat_side;
-  logic [127:0] reply_first_addr;
-  logic [15:0]  reply_first_port;
-  logic [127:0] reply_second_addr;
-  logic [15:0]  reply_second_port;
-  logic [57:0]  key_orig;
-  logic         orient_orig;
-  logic [57:0]  key_reply;
-  logic         orient_reply;
-
-  assign nat_side = flags[2];
-  assign reply_first_addr = nat_side ? nat_addr : dst_addr;
-  assign reply_first_port = nat_side ? nat_port : dst_port;
-  assign reply_second_addr = nat_side ? src_addr : nat_addr;
-  assign reply_second_port = nat_side ? src_port : nat_port;
+  // P1 and P2: canonicalize and hash. The reply tuple is (dst, nat) when the NAT
+  // endpoint replaces the source and (nat, src) when it replaces the destination.
+  logic [57:0] key_orig;
+  logic        orient_orig;
+  logic [57:0] key_reply;
+  logic        orient_reply;
 
   fld_canon_hash u_hash_orig (
     .clk         (core_clk),
@@ -113,17 +103,25 @@ module adamite_fld #(
     .first_port  (src_port),
     .second_addr (dst_addr),
     .second_port (dst_port),
+    .third_addr  (128'd0),
+    .third_port  (16'd0),
+    .pair_select (1'b0),
     .protocol    (protocol),
     .key         (key_orig),
     .orientation (orient_orig)
   );
 
-  fld_canon_hash u_hash_reply (
+  fld_canon_hash #(
+    .PAIRS (2)
+  ) u_hash_reply (
     .clk         (core_clk),
-    .first_addr  (reply_first_addr),
-    .first_port  (reply_first_port),
-    .second_addr (reply_second_addr),
-    .second_port (reply_second_port),
+    .first_addr  (dst_addr),
+    .first_port  (dst_port),
+    .second_addr (nat_addr),
+    .second_port (nat_port),
+    .third_addr  (src_addr),
+    .third_port  (src_port),
+    .pair_select (flags[2]),
     .protocol    (protocol),
     .key         (key_reply),
     .orientation (orient_reply)
@@ -136,6 +134,8 @@ module adamite_fld #(
   logic [15:0] p1_config_address_q;
   logic [63:0] p1_config_data_q;
   logic        p2_valid_q;
+  logic        p2_lookup_q;
+  logic        p2_config_q;
   logic [1:0]  p2_opcode_q;
   logic [1:0]  p2_class_q;
   logic [23:0] p2_handle_q;
@@ -146,9 +146,13 @@ module adamite_fld #(
     if (core_reset) begin
       p1_valid_q <= 1'b0;
       p2_valid_q <= 1'b0;
+      p2_lookup_q <= 1'b0;
+      p2_config_q <= 1'b0;
     end else begin
       p1_valid_q <= p0_valid_q;
       p2_valid_q <= p1_valid_q;
+      p2_lookup_q <= p1_valid_q & !p1_opcode_q[1];
+      p2_config_q <= p1_valid_q & p1_opcode_q[1];
     end
     p1_opcode_q <= flags[5:4];
     p1_class_q <= flags[1:0];
@@ -192,14 +196,35 @@ module adamite_fld #(
   logic [1:0][3:0][63:0] maint_write_data;
   logic [1:0][3:0][63:0] bank_read_data;
 
-  assign p3_lookup = p2_valid_q & !p2_opcode_q[1];
-  assign p3_config = p2_valid_q & p2_opcode_q[1];
+  // The slot kinds have flops of their own, because the bank use follows from them early in P3
+  assign p3_lookup = p2_lookup_q;
+  assign p3_config = p2_config_q;
   assign p3_table_space = p2_config_address_q[15:11] == 5'b00100;
   assign p3_table_read = p3_config & !p2_opcode_q[0] & p3_table_space;
   assign p3_table_write = p3_config & p2_opcode_q[0] & p3_table_space;
 
+  // The key of the last read is kept in flops of its own for the reuse compare, because
+  // the P4 key drives every window and refresh compare and the bank use must be known
+  // early. A lookup that reused the read had the same key and orientation, so comparing
+  // with the last read is the same as comparing with the request directly ahead.
+  logic [57:0] read_key_q;
+  logic        read_orient_q;
+  logic        read_key_clk;
+
+  fld_clock_gate u_read_key_gate (
+    .clk         (core_clk),
+    .enable      (lookup_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_key_clk)
+  );
+
+  always_ff @(posedge read_key_clk) begin
+    read_key_q <= key_orig;
+    read_orient_q <= orient_orig;
+  end
+
   // The held way results stay valid for a reuse until a write reaches their set.
-  assign reuse = p3_lookup & p3_valid_q & p3_lookup_q & fresh_q & (key_orig == p3_key_orig_q) & (orient_orig == p3_orient_orig_q);
+  assign reuse = p3_lookup & p3_valid_q & p3_lookup_q & fresh_q & (key_orig == read_key_q) & (orient_orig == read_orient_q);
   assign lookup_read = p3_lookup & !reuse;
   assign reused_set_written = maint_write[key_orig[57]] != 4'd0 && maint_address[key_orig[57]] == key_orig[56:49];
 
@@ -208,6 +233,21 @@ module adamite_fld #(
       fresh_q <= 1'b0;
     else
       fresh_q <= lookup_read | (reuse & !reused_set_written);
+  end
+
+  // Lookup key for the window compares in P4, apart from the other loads of the P3 key
+  logic [57:0] window_key_q;
+  logic        window_key_clk;
+
+  fld_clock_gate u_window_key_gate (
+    .clk         (core_clk),
+    .enable      (p3_lookup),
+    .test_enable (scan_en),
+    .gated_clk   (window_key_clk)
+  );
+
+  always_ff @(posedge window_key_clk) begin
+    window_key_q <= key_orig;
   end
 
   always_ff @(posedge core_clk) begin
@@ -375,37 +415,41 @@ module adamite_fld #(
   assign p5_table_hit = p5_lookup & table_hit;
 
   fld_pending_window u_pending_window (
-    .clk                  (core_clk),
-    .reset                (core_reset),
-    .scan_en              (scan_en),
-    .check_valid          (p5_lookup),
-    .check_insert         (!p4_opcode0_q),
-    .check_key            (p4_datum_q),
-    .check_orientation    (p4_orient_orig_q),
-    .table_hit            (table_hit),
-    .window_hit           (window_hit),
-    .window_from_insert   (window_from_insert),
-    .window_reply         (window_reply),
-    .window_engine        (window_engine),
-    .insert_key1          (p5_datum_q),
-    .insert_direction1    (p5_orient_orig_q),
-    .insert_key2          (p5_key_reply_q),
-    .insert_direction2    (p5_orient_reply_q),
-    .insert_engine        (selected_engine),
-    .inserted             (inserted),
-    .dropped              (dropped),
-    .offer_valid          (offer_valid),
-    .offer_entry          (offer_entry),
-    .offer_key            (offer_key),
-    .offer_direction      (offer_direction),
-    .offer_reply          (offer_reply),
-    .offer_pair           (offer_pair),
-    .offer_pair_signature (offer_pair_signature),
-    .offer_pair_direction (offer_pair_direction),
-    .offer_engine         (offer_engine),
-    .written_valid        (written_valid),
-    .written_entry        (written_entry),
-    .written_keys         (written_keys)
+    .clk                     (core_clk),
+    .reset                   (core_reset),
+    .scan_en                 (scan_en),
+    .next_key                (window_key_q),
+    .next_orientation        (p3_orient_orig_q),
+    .check_valid             (p5_lookup),
+    .check_insert            (!p4_opcode0_q),
+    .check_key               (p4_datum_q),
+    .check_reply_key         (p4_key_reply_q),
+    .check_orientation       (p4_orient_orig_q),
+    .check_reply_orientation (p4_orient_reply_q),
+    .table_hit               (table_hit),
+    .window_hit              (window_hit),
+    .window_from_insert      (window_from_insert),
+    .window_reply            (window_reply),
+    .window_engine           (window_engine),
+    .insert_key1             (p5_datum_q),
+    .insert_direction1       (p5_orient_orig_q),
+    .insert_key2             (p5_key_reply_q),
+    .insert_direction2       (p5_orient_reply_q),
+    .insert_engine           (selected_engine),
+    .inserted                (inserted),
+    .dropped                 (dropped),
+    .offer_valid             (offer_valid),
+    .offer_entry             (offer_entry),
+    .offer_key               (offer_key),
+    .offer_direction         (offer_direction),
+    .offer_reply             (offer_reply),
+    .offer_pair              (offer_pair),
+    .offer_pair_signature    (offer_pair_signature),
+    .offer_pair_direction    (offer_pair_direction),
+    .offer_engine            (offer_engine),
+    .written_valid           (written_valid),
+    .written_entry           (written_entry),
+    .written_keys            (written_keys)
   );
 
   // A window hit wins over a table hit for the engine and the reply bit
@@ -497,6 +541,8 @@ module adamite_fld #(
     .refresh_valid        (p5_table_hit & table_age_nonzero),
     .refresh_key_orig     (p4_datum_q),
     .refresh_key_reply    (p4_key_reply_q),
+    .next_key_orig        (p3_key_orig_q),
+    .next_key_reply       (p3_key_reply_q),
     .table_write_valid    (p3_table_write),
     .table_write_set      (p2_config_address_q[10:2]),
     .config_valid         (p6_config),
@@ -579,6 +625,7 @@ module adamite_fld #(
   fld_work_counters u_work_counters (
     .clk             (core_clk),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .init_active     (init_active),
     .init_index      (init_index),
     .dispatch        (dispatch),
@@ -600,6 +647,7 @@ module adamite_fld #(
     .fab_reset       (fab_reset),
     .fab_accept      (fab_accept),
     .fab_port_enable (fab_port_enable),
+    .scan_en         (scan_en),
     .crd_valid       (crd_valid),
     .crd_data        (crd_data),
     .crd_ready       (crd_ready),
@@ -629,9 +677,11 @@ module adamite_fld #(
     p7_counter_q <= p6_counter_read_q | p6_load_read_q;
   end
 
-  // P8: counter read data
+  // P8: counter read data. The read value is sign-extended only in P9, to keep the
+  // fanout of its top bit off the memory read path.
   logic [63:0] p8_read_value;
   logic        p8_valid_q;
+  logic        p8_extend_q;
   logic [95:0] p8_result_q;
 
   assign p8_read_value = p7_counter_q ? counter_read_data : {p7_engine_q, p7_datum_q};
@@ -641,6 +691,7 @@ module adamite_fld #(
       p8_valid_q <= 1'b0;
     else
       p8_valid_q <= p7_valid_q;
+    p8_extend_q <= p7_counter_q;
     p8_result_q <= {p7_handle_q, p7_verdict_q, p8_read_value};
   end
 
@@ -653,7 +704,9 @@ module adamite_fld #(
       p9_valid_q <= 1'b0;
     else
       p9_valid_q <= p8_valid_q;
-    p9_result_q <= p8_result_q;
+    p9_result_q[95:64] <= p8_result_q[95:64];
+    p9_result_q[63:16] <= p8_extend_q ? {48{p8_result_q[15]}} : p8_result_q[63:16];
+    p9_result_q[15:0] <= p8_result_q[15:0];
   end
 
   assign res_valid = p9_valid_q & core_port_enable;

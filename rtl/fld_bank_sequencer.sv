@@ -139,7 +139,11 @@ module fld_bank_sequencer (
   assign cancel = cancel_valid && cancel_address == address_q && (state_q == STATE_CHOOSE || state_q == STATE_WRITE);
   assign write_fire = state_q == STATE_WRITE && bank_idle && !cancel;
   assign maint_read = start || (state_q == STATE_READ && bank_idle);
-  assign maint_address = (state_q == STATE_IDLE) ? start_address : address_q;
+  // The offered key arrives last, so it enters at the final multiplexer
+  (* keep *) logic [7:0] held_address;
+
+  assign held_address = (state_q != STATE_IDLE) ? address_q : (refresh_valid ? refresh_key[56:49] : aging_address_q);
+  assign maint_address = (state_q == STATE_IDLE && offer_valid) ? offer_key[56:49] : held_address;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -233,13 +237,24 @@ module fld_bank_sequencer (
     end
   end
 
+  // New entries, with their parity taken in the choose cycle
+  logic [63:0] new_first;
+  logic [63:0] new_second;
+  logic        first_parity_q;
+  logic        second_parity_q;
+
+  assign new_first[63:1] = {1'b1, signature_q, engine_q, direction_q, reply_q, 5'd0};
+  assign new_first[0] = first_parity_q;
+  assign new_second[63:1] = {1'b1, pair_signature_q, engine_q, pair_direction_q, 1'b1, 5'd0};
+  assign new_second[0] = second_parity_q;
+
   // Held from the read until the write
   logic [3:0][63:0] word_q;
   logic [3:0]       kept_zero_q;
   logic [3:0]       kept_modify_q;
   logic [3:0][5:0]  kept_low_q;
   logic [3:0]       kept_write_q;
-  logic [3:0]       bad_q;
+  logic [2:0]       bad_count_q;
   logic [3:0]       live_q;
   logic [3:0]       same_key_q;
   logic [3:0]       same_pair_key_q;
@@ -260,12 +275,14 @@ module fld_bank_sequencer (
     kept_modify_q <= kept_modify;
     kept_low_q <= kept_low;
     kept_write_q <= kept_write;
-    bad_q <= parity_bad;
+    bad_count_q <= 3'(parity_bad[0]) + 3'(parity_bad[1]) + 3'(parity_bad[2]) + 3'(parity_bad[3]);
     live_q <= live;
     same_key_q <= same_key;
     same_pair_key_q <= same_pair_key;
     oldest_q <= oldest;
     oldest_other_q <= oldest_other;
+    first_parity_q <= ^new_first[63:1];
+    second_parity_q <= ^new_second[63:1];
   end
 
   // Insert ways, taken at or after the rotating pointer in the write cycle. The pointer
@@ -320,15 +337,6 @@ module fld_bank_sequencer (
   assign insert_first = (kind_q == KIND_INSERT) ? 4'd1 << first_way : 4'd0;
   assign insert_second = (kind_q == KIND_INSERT && pair_q) ? 4'd1 << second_way : 4'd0;
 
-  // Write-back words
-  logic [63:0] new_first;
-  logic [63:0] new_second;
-
-  assign new_first[63:1] = {1'b1, signature_q, engine_q, direction_q, reply_q, 5'd0};
-  assign new_first[0] = ^new_first[63:1];
-  assign new_second[63:1] = {1'b1, pair_signature_q, engine_q, pair_direction_q, 1'b1, 5'd0};
-  assign new_second[0] = ^new_second[63:1];
-
   for (genvar w = 0; w < 4; w++) begin : g_write
     logic [63:0] kept_word;
 
@@ -366,6 +374,6 @@ module fld_bank_sequencer (
   assign written_valid = write_fire && kind_q == KIND_INSERT;
   assign written_entry = entry_q;
   assign written_keys = pair_q ? 2'b11 : (reply_q ? 2'b10 : 2'b01);
-  assign parity_count = write_fire ? (3'(bad_q[0]) + 3'(bad_q[1]) + 3'(bad_q[2]) + 3'(bad_q[3])) : 3'd0;
+  assign parity_count = write_fire ? bad_count_q : 3'd0;
 
 endmodule

@@ -8,6 +8,7 @@ module fld_credit_fifo (
   input  logic        fab_reset,
   input  logic        fab_accept,
   input  logic        fab_port_enable,
+  input  logic        scan_en,
   input  logic        crd_valid,
   input  logic [15:0] crd_data,
   output logic        crd_ready,
@@ -62,7 +63,7 @@ module fld_credit_fifo (
   logic [3:0] read_gray_fab;
 
   // Write side
-  logic [15:0] entry_q [DEPTH];
+  logic [DEPTH-1:0][15:0] entry_q;
 
   always_ff @(posedge fab_clk) begin
     if (fab_reset) begin
@@ -75,9 +76,17 @@ module fld_credit_fifo (
   end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    always_ff @(posedge fab_clk) begin
-      if (input_valid_q && (write_count_q[2:0] == 3'(e)))
-        entry_q[e] <= input_data_q;
+    logic entry_clk;
+
+    fld_clock_gate u_entry_gate (
+      .clk         (fab_clk),
+      .enable      (input_valid_q && (write_count_q[2:0] == 3'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q[e] <= input_data_q;
     end
   end
 

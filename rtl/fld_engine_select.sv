@@ -5,7 +5,7 @@
 // overload. The start is formed in P3, the search runs in P5 on eligibility
 // bits registered every cycle, and the chosen entry is read in P6.
 module fld_engine_select #(
-  parameter int IT_ENTRIES = 128
+  parameter int IT_ENTRIES = 64
 ) (
   input  logic        clk,
   input  logic        reset,

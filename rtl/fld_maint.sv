@@ -3,7 +3,7 @@
 // multiplexer, and the initialization pass that clears the pin table and the counter
 // memories for 256 cycles after the core reset.
 module fld_maint #(
-  parameter int IT_ENTRIES = 128
+  parameter int IT_ENTRIES = 64
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -36,6 +36,8 @@ module fld_maint #(
   input  logic                  refresh_valid,
   input  logic [57:0]           refresh_key_orig,
   input  logic [57:0]           refresh_key_reply,
+  input  logic [57:0]           next_key_orig,
+  input  logic [57:0]           next_key_reply,
 
   input  logic                  table_write_valid,
   input  logic [8:0]            table_write_set,
@@ -138,6 +140,16 @@ module fld_maint #(
       age_count_q <= age_count_q + 16'd1;
   end
 
+  // Keys of the next refresh against this cycle's, for the queues' compares
+  logic [1:0][1:0] next_equal;
+  logic            next_same;
+
+  assign next_equal[0][0] = next_key_orig == refresh_key_orig;
+  assign next_equal[0][1] = next_key_orig == refresh_key_reply;
+  assign next_equal[1][0] = next_key_reply == refresh_key_orig;
+  assign next_equal[1][1] = next_key_reply == refresh_key_reply;
+  assign next_same = next_key_orig == next_key_reply;
+
   // Bank sequencers
   logic [1:0][2:0] parity_count;
 
@@ -169,6 +181,9 @@ module fld_maint #(
       .scan_en    (scan_en),
       .push_valid (push_valid),
       .push_key   (push_key),
+      .next_key   ({next_key_reply[56:0], next_key_orig[56:0]}),
+      .next_equal (next_equal),
+      .next_same  (next_same),
       .pop        (refresh_pop),
       .head_valid (refresh_head_valid),
       .head_key   (refresh_head_key)

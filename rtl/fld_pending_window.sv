@@ -1,17 +1,23 @@
 // Pending-key window: 16 entries that hold both keys of each insert until the bank
 // sequencers have written them into the pin table, and for two cycles after each write.
-// In P5 the original key of a lookup is compared with every matchable key and with the
-// insert in P6, and a miss with opcode 0 becomes the next cycle's insert, which takes the
-// lowest free entry at the end of P6.
+// The original key of a lookup is compared in P4 with every entry as it will stand in P5
+// and with the keys of the request ahead, and P5 only masks and prioritizes the match
+// bits. A miss with opcode 0 becomes the next cycle's insert, which takes the lowest free
+// entry at the end of P6.
 module fld_pending_window (
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 scan_en,
 
+  input  logic [57:0]          next_key,
+  input  logic                 next_orientation,
+
   input  logic                 check_valid,
   input  logic                 check_insert,
   input  logic [57:0]          check_key,
+  input  logic [57:0]          check_reply_key,
   input  logic                 check_orientation,
+  input  logic                 check_reply_orientation,
   input  logic                 table_hit,
   output logic                 window_hit,
   output logic                 window_from_insert,
@@ -56,12 +62,40 @@ module fld_pending_window (
   logic [ENTRIES-1:0]       same_set_q;
   logic                     insert_q;
 
-  // P5 compare
+  // P4 compare of the next lookup's key and orientation. An entry allocated at the end of
+  // this cycle is compared with the insert that fills it, and the request now in P5 is the
+  // next insert. Key 2 is preferred when only its direction equals the orientation.
+  logic [ENTRIES-1:0] equal1_q;
+  logic [ENTRIES-1:0] equal2_q;
+  logic [ENTRIES-1:0] prefer2_q;
+  logic               insert_equal1_q;
+  logic               insert_equal2_q;
+  logic               insert_prefer2_q;
+  logic               fill_equal1;
+  logic               fill_equal2;
+  logic               fill_prefer2;
+  logic [ENTRIES-1:0] allocate;
+
+  assign fill_equal1 = next_key == insert_key1;
+  assign fill_equal2 = next_key == insert_key2;
+  assign fill_prefer2 = insert_direction1 != next_orientation && insert_direction2 == next_orientation;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      equal1_q[i] <= allocate[i] ? fill_equal1 : next_key == key1_q[i];
+      equal2_q[i] <= allocate[i] ? fill_equal2 : next_key == key2_q[i];
+      prefer2_q[i] <= allocate[i] ? fill_prefer2 : direction1_q[i] != next_orientation && direction2_q[i] == next_orientation;
+    end
+    insert_equal1_q <= next_key == check_key;
+    insert_equal2_q <= next_key == check_reply_key;
+    insert_prefer2_q <= check_orientation != next_orientation && check_reply_orientation == next_orientation;
+  end
+
+  // P5 match
   logic [ENTRIES-1:0] match1;
   logic [ENTRIES-1:0] match2;
   logic [ENTRIES-1:0] entry_match;
   logic [ENTRIES-1:0] take_key2;
-  logic [ENTRIES-1:0] lowest_match;
   logic               insert_match1;
   logic               insert_match2;
   logic               insert_take_key2;
@@ -70,28 +104,46 @@ module fld_pending_window (
   logic               insert_next;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_compare
-    assign match1[i] = (life1_q[i] != 2'd0) & (key1_q[i] == check_key);
-    assign match2[i] = (life2_q[i] != 2'd0) & (key2_q[i] == check_key);
-    assign take_key2[i] = match2[i] & (!match1[i] | (direction1_q[i] != check_orientation & direction2_q[i] == check_orientation));
+    assign match1[i] = (life1_q[i] != 2'd0) & equal1_q[i];
+    assign match2[i] = (life2_q[i] != 2'd0) & equal2_q[i];
+    assign take_key2[i] = match2[i] & (!match1[i] | prefer2_q[i]);
   end
 
   assign entry_match = match1 | match2;
-  assign any_entry_match = entry_match != '0;
-  assign lowest_match = entry_match & ~(entry_match - 1'b1);
 
-  assign insert_match1 = insert_q & (insert_key1 == check_key);
-  assign insert_match2 = insert_q & (insert_key2 == check_key);
-  assign insert_take_key2 = insert_match2 & (!insert_match1 | (insert_direction1 != check_orientation & insert_direction2 == check_orientation));
-  assign insert_match = insert_match1 | insert_match2;
+  // Lowest matching entry, as a tree that keeps the lower half when it has a match.
+  // The match flags of each level are kept as wires, because synthesis would otherwise
+  // fold the OR of all entries into a chain.
+  for (genvar level = 0; level <= 4; level++) begin : g_pick
+    localparam int NODES = ENTRIES >> level;
+    (* keep *) logic [NODES-1:0] found;
+    logic [NODES-1:0]            reply;
+    logic [5:0]                  engine [NODES];
 
-  always_comb begin
-    window_engine = 6'd0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      window_engine = window_engine | (lowest_match[i] ? engine_q[i] : 6'd0);
+    if (level == 0) begin : g_leaf
+      for (genvar k = 0; k < NODES; k++) begin : g_node
+        assign found[k] = entry_match[k];
+        assign reply[k] = take_key2[k];
+        assign engine[k] = engine_q[k];
+      end
+    end else begin : g_merge
+      for (genvar k = 0; k < NODES; k++) begin : g_node
+        assign found[k] = g_pick[level-1].found[2*k] | g_pick[level-1].found[2*k+1];
+        assign reply[k] = g_pick[level-1].found[2*k] ? g_pick[level-1].reply[2*k] : g_pick[level-1].reply[2*k+1];
+        assign engine[k] = g_pick[level-1].found[2*k] ? g_pick[level-1].engine[2*k] : g_pick[level-1].engine[2*k+1];
+      end
     end
   end
 
-  assign window_reply = insert_match ? insert_take_key2 : ((lowest_match & take_key2) != '0);
+  assign any_entry_match = g_pick[4].found[0];
+
+  assign insert_match1 = insert_q & insert_equal1_q;
+  assign insert_match2 = insert_q & insert_equal2_q;
+  assign insert_take_key2 = insert_match2 & (!insert_match1 | insert_prefer2_q);
+  assign insert_match = insert_match1 | insert_match2;
+
+  assign window_engine = g_pick[4].engine[0];
+  assign window_reply = insert_match ? insert_take_key2 : g_pick[4].reply[0];
 
   assign window_from_insert = check_valid & insert_match;
   assign window_hit = check_valid & (insert_match | any_entry_match);
@@ -108,7 +160,6 @@ module fld_pending_window (
 
   // P6 allocation of the lowest free entry
   logic [ENTRIES-1:0] in_use;
-  logic [ENTRIES-1:0] allocate;
   logic               full;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_in_use
@@ -238,51 +289,83 @@ module fld_pending_window (
     end
   end
 
+  // Banks and set match of every entry as it will stand in the next cycle
+  logic [ENTRIES-1:0] key1_bank;
+  logic [ENTRIES-1:0] key2_bank;
+  logic [ENTRIES-1:0] same_set_next;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_key_bank
+    assign key1_bank[i] = allocate[i] ? insert_key1[57] : key1_q[i][57];
+    assign key2_bank[i] = allocate[i] ? insert_key2[57] : key2_q[i][57];
+    assign same_set_next[i] = allocate[i] ? insert_key1[57:49] == insert_key2[57:49] : same_set_q[i];
+  end
+
   // Oldest unwritten key of each bank for its sequencer. The choice is made from the
   // next state and registered, so that in the cycle of the pick only the multiplexer lies
-  // between the window and the SRAM address.
+  // between the window and the SRAM address. Only the bank's own sequencer writes its
+  // keys, and whether it writes is known late, so the choice is made both ways and the
+  // write selects one.
   for (genvar b = 0; b < 2; b++) begin : g_offer
-    logic [ENTRIES-1:0] candidate1;
-    logic [ENTRIES-1:0] candidate2;
-    logic [ENTRIES-1:0] candidate;
-    logic [ENTRIES-1:0] oldest;
-    logic [ENTRIES-1:0] pair;
-    logic [ENTRIES-1:0] first_q;
-    logic [ENTRIES-1:0] second_q;
-    logic               pair_q;
-    logic [57:0]        chosen_first_key;
-    logic [57:0]        chosen_second_key;
-    logic [57:0]        chosen_pair_key;
-    logic               chosen_direction;
-    logic               chosen_pair_direction;
-    logic [5:0]         chosen_engine;
-    logic [3:0]         chosen_entry;
+    logic [1:0][ENTRIES-1:0] first_next;
+    logic [1:0][ENTRIES-1:0] second_next;
+    logic [1:0]              pair_next;
+    logic [1:0]              any_next;
+    logic                    any_q;
+    logic [ENTRIES-1:0]      first_q;
+    logic [ENTRIES-1:0]      second_q;
+    logic                    pair_q;
+    logic [57:0]             chosen_first_key;
+    logic [57:0]             chosen_second_key;
+    logic [57:0]             chosen_pair_key;
+    logic                    chosen_direction;
+    logic                    chosen_pair_direction;
+    logic [5:0]              chosen_engine;
+    logic [3:0]              chosen_entry;
 
-    for (genvar i = 0; i < ENTRIES; i++) begin : g_candidate
-      logic key1_bank;
-      logic key2_bank;
-      logic same_set;
+    for (genvar c = 0; c < 2; c++) begin : g_case
+      logic [ENTRIES-1:0] candidate1;
+      logic [ENTRIES-1:0] candidate2;
+      logic [ENTRIES-1:0] candidate;
+      logic [ENTRIES-1:0] oldest;
+      logic [ENTRIES-1:0] pair;
 
-      assign key1_bank = allocate[i] ? insert_key1[57] : key1_q[i][57];
-      assign key2_bank = allocate[i] ? insert_key2[57] : key2_q[i][57];
-      assign same_set = allocate[i] ? insert_key1[57:49] == insert_key2[57:49] : same_set_q[i];
-      assign candidate1[i] = life1_next[i] == LIFE_PENDING && key1_bank == b;
-      assign candidate2[i] = life2_next[i] == LIFE_PENDING && key2_bank == b;
-      assign oldest[i] = candidate[i] & ((candidate & older_next[i]) == '0);
-      assign pair[i] = candidate1[i] & candidate2[i] & same_set;
+      for (genvar i = 0; i < ENTRIES; i++) begin : g_candidate
+        logic taken1;
+        logic taken2;
+
+        assign taken1 = c == 1 && written_entry[b] == 4'(i) && written_keys[b][0];
+        assign taken2 = c == 1 && written_entry[b] == 4'(i) && written_keys[b][1];
+        assign candidate1[i] = (allocate[i] || (life1_q[i] == LIFE_PENDING && !taken1)) && key1_bank[i] == b;
+        assign candidate2[i] = (allocate[i] || (life2_q[i] == LIFE_PENDING && !taken2)) && key2_bank[i] == b;
+        assign oldest[i] = candidate[i] & ((candidate & older_next[i]) == '0);
+        assign pair[i] = candidate1[i] & candidate2[i] & same_set_next[i];
+      end
+
+      assign candidate = candidate1 | candidate2;
+      assign first_next[c] = oldest & candidate1;
+      assign second_next[c] = oldest & ~candidate1;
+      assign pair_next[c] = (oldest & pair) != '0;
+      // The OR of all candidates is built from groups of four, which keeps it a tree
+      (* keep *) logic [3:0] candidate_group;
+
+      for (genvar g = 0; g < 4; g++) begin : g_group
+        assign candidate_group[g] = candidate[4*g +: 4] != 4'd0;
+      end
+
+      assign any_next[c] = candidate_group != 4'd0;
     end
-
-    assign candidate = candidate1 | candidate2;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         first_q <= '0;
         second_q <= '0;
+        any_q <= 1'b0;
       end else begin
-        first_q <= oldest & candidate1;
-        second_q <= oldest & ~candidate1;
+        first_q <= first_next[written_valid[b]];
+        second_q <= second_next[written_valid[b]];
+        any_q <= any_next[written_valid[b]];
       end
-      pair_q <= (oldest & pair) != '0;
+      pair_q <= pair_next[written_valid[b]];
     end
 
     always_comb begin
@@ -304,7 +387,9 @@ module fld_pending_window (
       end
     end
 
-    assign offer_valid[b] = (first_q | second_q) != '0;
+    // The offer is valid exactly when some key is a candidate, which is known before
+    // the oldest one is found.
+    assign offer_valid[b] = any_q;
     assign offer_entry[b] = chosen_entry;
     assign offer_key[b] = chosen_first_key[56:0] | chosen_second_key[56:0];
     assign offer_direction[b] = chosen_direction;

@@ -39,10 +39,8 @@ module fld_pin_table (
 );
 
   // Bank use in P3
-  logic       read_bank;
   logic [1:0] lookup_bank;
 
-  assign read_bank = config_active ? config_set[8] : lookup_set[8];
   assign lookup_bank[0] = lookup_read & !lookup_set[8];
   assign lookup_bank[1] = lookup_read & lookup_set[8];
   assign bank_idle[0] = !init_active & !config_active & !lookup_bank[0];
@@ -71,26 +69,28 @@ module fld_pin_table (
       always_comb begin
         chip_enable = 1'b0;
         write_enable = 1'b0;
-        address = maint_address[b];
         write_data = maint_write_data[b][w];
         if (init_active) begin
           chip_enable = 1'b1;
           write_enable = 1'b1;
-          address = init_index;
           write_data = 64'd0;
         end else if (config_active) begin
           chip_enable = config_here & (config_read | config_write);
           write_enable = config_here & config_write;
-          address = config_set[7:0];
           write_data = config_write_data;
         end else if (lookup_bank[b]) begin
           chip_enable = 1'b1;
-          address = lookup_set[7:0];
         end else begin
           chip_enable = maint_read[b] | maint_write[b][w];
           write_enable = maint_write[b][w];
         end
       end
+
+      // The maintenance address arrives last, so it enters at the final multiplexer
+      (* keep *) logic [7:0] fixed_address;
+
+      assign fixed_address = init_active ? init_index : (config_active ? config_set[7:0] : lookup_set[7:0]);
+      assign address = (init_active || config_active || lookup_bank[b]) ? fixed_address : maint_address[b];
 
       fld_sram_256x64 u_sram (
         .clk          (clk),
@@ -101,6 +101,13 @@ module fld_pin_table (
         .read_data    (read_data[b][w])
       );
     end
+
+    // A configuration access needs only its own way's word, so the other channels keep
+    // the lookup's bank. Each channel then registers a select of its own, which keeps
+    // synthesis from merging the four select flops into one that drives 256 multiplexers.
+    logic read_bank;
+
+    assign read_bank = (config_active && config_way == w) ? config_set[8] : lookup_set[8];
 
     fld_way_match u_match (
       .clk                (clk),

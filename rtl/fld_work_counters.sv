@@ -13,6 +13,7 @@
 module fld_work_counters (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        init_active,
   input  logic [7:0]  init_index,
   input  logic        dispatch,
@@ -218,7 +219,8 @@ module fld_work_counters (
   // Both loads that P8 updates are read in P7, so only the adder sits in the
   // P8 loop. A load updated on the edge that ends P7 is taken from that
   // update instead.
-  logic [11:0] load_q [ENGINES];
+  logic [ENGINES-1:0][11:0] load_q;
+
   logic [11:0] dispatch_load_q;
   logic [11:0] credit_load_q;
   logic        dispatch_after_credit_q;
@@ -284,16 +286,24 @@ module fld_work_counters (
   for (genvar e = 0; e < ENGINES; e++) begin : g_load
     logic credit_hit;
     logic dispatch_hit;
+    logic load_clk;
 
     assign credit_hit = credit_q && (returned_address_q == 6'(e));
     assign dispatch_hit = dispatch_q && (load_index_q == 6'(e));
 
-    always_ff @(posedge clk) begin
+    fld_clock_gate u_load_gate (
+      .clk         (clk),
+      .enable      (reset | credit_hit | dispatch_hit),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
+    always_ff @(posedge load_clk) begin
       if (reset)
         load_q[e] <= 12'd0;
       else if (credit_hit)
         load_q[e] <= credit_value;
-      else if (dispatch_hit)
+      else
         load_q[e] <= dispatch_value;
     end
 
@@ -316,7 +326,7 @@ module fld_work_counters (
 
   always_comb begin
     if (counter_read_q)
-      read_data = {{48{outstanding[15]}}, outstanding};
+      read_data = {48'd0, outstanding};
     else if (load_read_q)
       read_data = {52'd0, dispatch_load};
     else

@@ -7,7 +7,7 @@ module adamite_fld_tb;
   import fld_ref_pkg::*;
   import fld_tb_pkg::*;
 
-  localparam int IT_ENTRIES = 128;
+  localparam int IT_ENTRIES = 64;
   localparam int LATENCY = 10;
   localparam int INIT_CYCLES = 256;
   localparam int INIT_SLACK = 64;

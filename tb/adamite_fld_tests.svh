@@ -124,6 +124,47 @@
         end
       end
 
+      // Both keys of a hit queued in one cycle, at every position of bank 0's queue. A plain session queues its
+      // one key between the pairs, so that the tail moves by an odd step.
+      begin
+        session_t both [8];
+        int handle;
+        for (int i = 0; i < 8; i++) begin
+          both[i] = find_session(i % 3 == 2 ? PLAIN : SOURCE_NAT, 0, 0, 256, i % 3 != 2);
+          lookup(both[i], FORWARD);
+          idle(2);
+        end
+        wait_maintenance();
+        for (int i = 0; i < 8; i++)
+          for (int d = 0; d < 2; d++) begin
+            logic o;
+            logic [57:0] key;
+            int way;
+            logic [63:0] aged;
+            key = direction_key(both[i], d[0], o);
+            void'(with_age(model_word(key, o, way), 5'd5, aged));
+            config_write(table_address(key_set(key), way), aged);
+          end
+        idle(4);
+        for (int i = 0; i < 8; i++) begin
+          send_packet(both[i], FORWARD, OP_PROBE, handle);
+          idle(12);
+        end
+        wait_maintenance();
+        for (int i = 0; i < 8; i++)
+          for (int d = 0; d < 2; d++) begin
+            logic o;
+            logic [57:0] key;
+            int way;
+            logic [63:0] read_back;
+            key = direction_key(both[i], d[0], o);
+            void'(model_word(key, o, way));
+            config_read(table_address(key_set(key), way), read_back);
+            expect_true(read_back[5:1] === 5'd0, $sformatf("session %0d direction %0d: entry %h not refreshed", i, d,
+                                                           read_back));
+          end
+      end
+
       // Five keys want a refresh while their bank is read in every cycle: four fit in the queue, and a key
       // already queued is not queued again
       for (int bank = 0; bank < 2; bank++) begin
@@ -231,12 +272,112 @@
       send_packet(new_random_session(), FORWARD, OP_PROBE, handle);
     endtask
 
+    // The key is written in the cycle of a reusing lookup, which still finds it in the window; the lookup
+    // behind reads again and finds it in the table
+    task automatic race_reuse_handover(int kind, int bank);
+      session_t s;
+      int h [4];
+      logic o;
+      logic [57:0] key;
+
+      s = find_session(kind, bank, 1 - bank, 256, 1);
+      key = direction_key(s, FORWARD, o);
+      send_packet(s, FORWARD, OP_LOOKUP, h[0]);
+      idle(4);
+      for (int n = 1; n < 4; n++)
+        send_packet(s, FORWARD, OP_LOOKUP, h[n]);
+      idle(10);
+      wait_results();
+
+      expect_verdict(h[0], 8'h0F, 8'h04, "hand-over under reuse: first packet");
+      expect_verdict(h[1], 8'h0F, 8'h02, "hand-over under reuse: lookup reading before the write");
+      expect_verdict(h[2], 8'h0F, 8'h02, "hand-over under reuse: lookup reusing that read");
+      expect_verdict(h[3], 8'h0F, 8'h01, "hand-over under reuse: lookup reading after the write");
+      for (int n = 1; n < 4; n++)
+        expect_same_engine(h[0], h[n], "hand-over under reuse");
+      expect_true(model.handle_reused[h[2]] && !model.handle_reused[h[3]] && model.key_written_at.exists(key)
+                  && model.key_written_at[key] == model.handle_p3[h[2]],
+                  "hand-over under reuse: the write did not meet the reusing lookup");
+      wait_maintenance();
+    endtask
+
+    // A reply in the cycle after its insert takes the insert's engine from the stage ahead
+    task automatic race_reply_behind(int kind);
+      session_t s;
+      int hf;
+      int hr;
+
+      s = find_session(kind, -1, -1, 256, 1);
+      send_packet(s, FORWARD, OP_LOOKUP, hf);
+      send_packet(s, REVERSE, OP_LOOKUP, hr);
+      idle(10);
+      wait_results();
+      expect_verdict(hf, 8'h2F, 8'h04, "reply directly behind its insert: forward packet");
+      expect_verdict(hr, 8'h2F, 8'h22, "reply directly behind its insert");
+      expect_same_engine(hf, hr, "reply directly behind its insert");
+      wait_maintenance();
+    endtask
+
+    // The entry stays in the window after its reply key is written and until its forward key is, which waits
+    // for an idle cycle of its bank. Fillers that insert would take the entry if it were freed early.
+    task automatic race_entry_held(logic [1:0] filler_opcode);
+      session_t s;
+      session_t other [2];
+      int hs;
+      int hf;
+      int hr;
+      int hx;
+      int first_other;
+      logic o;
+      logic [57:0] forward_key;
+      logic [57:0] reply;
+
+      s = find_session(SOURCE_NAT, 0, 1, 256, 1);
+      forward_key = direction_key(s, FORWARD, o);
+      reply = direction_key(s, REVERSE, o);
+      for (int i = 0; i < 2; i++)
+        do other[i] = find_session(PLAIN, 0, 0, 256, 0);
+        while (session_key(other[i], FORWARD) == forward_key
+               || i == 1 && session_key(other[1], FORWARD) == session_key(other[0], FORWARD));
+
+      send_packet(s, FORWARD, OP_LOOKUP, hs);
+      idle(5);
+      for (int n = 0; n < 8; n++) begin
+        send_packet(other[n % 2], FORWARD, filler_opcode, hx);
+        if (n == 0)
+          first_other = hx;
+      end
+      send_packet(s, FORWARD, OP_LOOKUP, hf);
+      send_packet(s, REVERSE, OP_LOOKUP, hr);
+      idle(10);
+      wait_results();
+
+      expect_verdict(hs, 8'h2F, 8'h04, "entry held until both keys are written: first packet");
+      expect_verdict(hf, 8'h2F, 8'h02, "entry held until both keys are written: forward packet");
+      expect_verdict(hr, 8'h2F, 8'h21, "entry held until both keys are written: reply packet");
+      expect_same_engine(hs, hf, "entry held until both keys are written");
+      expect_same_engine(hs, hr, "entry held until both keys are written");
+      expect_true(model.key_written_at.exists(reply) && model.key_written_at[reply] == model.handle_p3[first_other]
+                  && model.key_written_at.exists(forward_key)
+                  && model.key_written_at[forward_key] == model.handle_p3[hr],
+                  "entry held until both keys are written: the keys were not written in the cycles planned");
+      wait_maintenance();
+    endtask
+
     task automatic test_race();
       session_t busy;
       int covered_before;
       int covered_reuse;
       int covered_after;
       int covered_stale;
+
+      // Directed cases from an idle block
+      race_reuse_handover(SOURCE_NAT, 0);
+      race_reuse_handover(DESTINATION_NAT, 1);
+      race_reply_behind(SOURCE_NAT);
+      race_reply_behind(DESTINATION_NAT);
+      race_entry_held(OP_PROBE);
+      race_entry_held(OP_LOOKUP);
 
       // Replies one, two and three cycles behind, and a repeat one behind
       for (int kind = 0; kind < 3; kind++)
@@ -514,10 +655,10 @@
         logic [8:0] shared;
         target = round < 5 ? 0 : 3;
         tail = 1 + round % 5;
-        older = find_session(PLAIN, 0, 0, 256, 0);
+        do older = find_session(PLAIN, 0, 0, 256, 0);
+        while (key_set(session_key(older, FORWARD)) == key_set(session_key(busy, FORWARD)));
         shared = key_set(session_key(older, FORWARD));
-        do newer = find_session_in_set(PLAIN, shared, FORWARD, -1);
-        while (key_set(session_key(busy, FORWARD)) == shared);
+        newer = find_session_in_set(PLAIN, shared, FORWARD, -1);
         for (int w = 0; w < 4; w++)
           config_write(table_address(shared, w), 64'd0);
         idle(10);
@@ -551,6 +692,60 @@
       end
     endtask
 
+    // Insert into an empty set of bank 0 and check where the words went. The bank's way pointer is 0 after reset
+    // and moves to the way after each way written; a pair searches from the way after its first key's way.
+    task automatic victim_empty_set(int kind, ref int pointer, ref logic [8:0] used [$]);
+      session_t s;
+      int h0;
+      int hf;
+      int hr;
+      int hw [4];
+      logic o;
+      logic [57:0] key;
+      logic [8:0] target;
+      logic [5:0] engine;
+      logic [63:0] expected [4];
+      bit fresh;
+
+      do begin
+        s = find_session(kind, 0, kind == PLAIN ? 0 : 1, 256, kind != PLAIN);
+        target = key_set(session_key(s, FORWARD));
+        fresh = 1'b1;
+        foreach (used[i])
+          if (used[i] == target)
+            fresh = 1'b0;
+      end while (!fresh);
+      used.push_back(target);
+      key = direction_key(s, FORWARD, o);
+
+      send_packet(s, FORWARD, OP_LOOKUP, h0);
+      idle(30);
+      send_packet(s, FORWARD, OP_LOOKUP, hf);
+      send_packet(s, REVERSE, OP_LOOKUP, hr);
+      for (int w = 0; w < 4; w++)
+        config_read_send(table_address(target, w), hw[w]);
+      wait_results();
+
+      engine = result(h0).engine;
+      foreach (expected[w]) expected[w] = '0;
+      expected[pointer] = make_word(1'b1, key[48:0], engine, o, 1'b0, 5'd0);
+      if (kind == PLAIN)
+        expected[(pointer + 1) % 4] = make_word(1'b1, key[48:0], engine, !o, 1'b1, 5'd0);
+      expect_verdict(h0, 8'h0F, 8'h04, "insert into an empty set");
+      expect_verdict(hf, 8'h2F, 8'h01, "forward packet after an insert into an empty set");
+      expect_verdict(hr, 8'h2F, 8'h21, "reply packet after an insert into an empty set");
+      expect_same_engine(h0, hf, "forward packet after an insert into an empty set");
+      expect_same_engine(h0, hr, "reply packet after an insert into an empty set");
+      for (int w = 0; w < 4; w++) begin
+        result_t r;
+        r = result(hw[w]);
+        expect_true({r.engine, r.datum} === expected[w],
+                    $sformatf("set %h way %0d reads %h after an insert from pointer %0d, expected %h", target, w,
+                              {r.engine, r.datum}, pointer, expected[w]));
+      end
+      pointer = (pointer + (kind == PLAIN ? 2 : 1)) % 4;
+    endtask
+
     // Five sessions in one set, and the way preference by direction
 
     task automatic test_set_victim();
@@ -562,6 +757,55 @@
       int handle;
       int forward_handle;
       int reverse_handle;
+
+      // Pairs and single keys from the pointer after reset, the last pair wrapping around from way 3
+      begin
+        int pointer;
+        logic [8:0] used [$];
+        pointer = 0;
+        victim_empty_set(PLAIN, pointer, used);
+        victim_empty_set(SOURCE_NAT, pointer, used);
+        victim_empty_set(PLAIN, pointer, used);
+        wait_maintenance();
+      end
+
+      // A pair into a set with one free way: the second key takes the oldest other way, searching from the way
+      // after the first key's
+      begin
+        session_t pair;
+        logic o;
+        logic [57:0] key;
+        logic [8:0] target;
+        logic [63:0] words [4];
+        int h0;
+        int hw [4];
+        logic [5:0] engine;
+        pair = find_session(PLAIN, 0, 0, 256, 0);
+        key = direction_key(pair, FORWARD, o);
+        target = key_set(key);
+        words[0] = make_word(1'b1, key[48:0] ^ 49'h11, 6'd20, 1'b0, 1'b0, 5'd7);
+        words[1] = 64'd0;
+        words[2] = make_word(1'b1, key[48:0] ^ 49'h22, 6'd21, 1'b1, 1'b1, 5'd3);
+        words[3] = make_word(1'b1, key[48:0] ^ 49'h33, 6'd22, 1'b0, 1'b0, 5'd7);
+        for (int w = 0; w < 4; w++)
+          config_write(table_address(target, w), words[w]);
+        send_packet(pair, FORWARD, OP_LOOKUP, h0);
+        idle(30);
+        for (int w = 0; w < 4; w++)
+          config_read_send(table_address(target, w), hw[w]);
+        wait_results();
+        engine = result(h0).engine;
+        words[1] = make_word(1'b1, key[48:0], engine, o, 1'b0, 5'd0);
+        words[3] = make_word(1'b1, key[48:0], engine, !o, 1'b1, 5'd0);
+        for (int w = 0; w < 4; w++) begin
+          result_t r;
+          r = result(hw[w]);
+          expect_true({r.engine, r.datum} === words[w],
+                      $sformatf("pair into a set with one free way: way %0d reads %h, expected %h", w,
+                                {r.engine, r.datum}, words[w]));
+        end
+        wait_maintenance();
+      end
 
       crowded = 9'h100 | 9'($urandom_range(0, 255));
       // Reply keys go to the other bank, so that only this set's inserts move the bank's way pointer
@@ -700,6 +944,44 @@
       expect_verdict(h[2], 8'h43, 8'h00, "repaired set has no parity error");
       expect_verdict(h[3], 8'h07, 8'h04, "session inserts again after its corrupted entry was removed");
       expect_same_engine(first_handle, h[3], "session after repair");
+
+      // A flipped bit in a live entry: aging clears the word instead of giving it fresh parity
+      wait_maintenance();
+      begin
+        session_t s;
+        logic [57:0] live_key;
+        logic [63:0] status_before;
+        int live_way;
+        int bank;
+        int cycles;
+        int handle;
+        do s = find_session(SOURCE_NAT, -1, -1, 250, 1);
+        while (key_address(session_key(s, FORWARD)) < model.age_walker[key_bank(session_key(s, FORWARD))] + 4);
+        live_key = direction_key(s, FORWARD, o);
+        bank = key_bank(live_key);
+        lookup(s, FORWARD);
+        idle(30);
+        wait_maintenance();
+        word = model_word(live_key, o, live_way);
+        config_read(A_STATUS, status_before);
+        config_write(table_address(key_set(live_key), live_way), word ^ (64'd1 << 9));
+        config_write(A_AGE_PERIOD, 64'd1);
+        cycles = 0;
+        while (model.age_walker[bank] <= key_address(live_key) && cycles < 2000) begin
+          idle(1);
+          cycles++;
+        end
+        config_write(A_AGE_PERIOD, 64'd0);
+        idle(12);
+        config_read(table_address(key_set(live_key), live_way), word);
+        expect_true(word === 64'd0, $sformatf("corrupted live word reads %h after aging, expected zero", word));
+        config_read(A_STATUS, status);
+        expect_true(status == status_before + 64'h1_0000,
+                    $sformatf("STATUS reads %h after aging cleared one word, %h before", status, status_before));
+        send_packet(s, FORWARD, OP_PROBE, handle);
+        wait_results();
+        expect_verdict(handle, 8'h43, 8'h00, "packet of a session whose corrupted entry was cleared");
+      end
     endtask
 
     // Before each of two phases every engine gets two lookups, then the engines of one parity get all their
@@ -806,8 +1088,12 @@
 
       // Few eligible entries: the search runs over long stretches of entries whose engine is over THRESHOLD
       for (int round = 0; round < 2; round++) begin
+        int lone;
+        int far;
+        lone = IT_ENTRIES * 77 / 128;
+        far = IT_ENTRIES * 25 / 32;
         for (int i = 0; i < IT_ENTRIES; i++)
-          config_write(A_IT + 16'(i), 64'(round == 1 && i == 77 || round == 0 && (i == 3 || i == 100)
+          config_write(A_IT + 16'(i), 64'(round == 1 && i == lone || round == 0 && (i == 3 || i == far)
                                             ? (engine + 1) % 64 : engine));
         idle(4);
         for (int n = 0; n < 24; n++) begin
@@ -878,15 +1164,80 @@
       auto_credits = 1'b1;
     endtask
 
+    // A configuration write plants a bad-parity word in the set of an insert that has read it. The insert
+    // reads the set again, so the planted word is either replaced by the key or written back as zero and counted.
+    task automatic config_write_during_insert(ref int kept, ref int cleared);
+      session_t s;
+      int hf;
+      int hw [4];
+      int h_status;
+      int h_again;
+      int cancels_before;
+      int pointer;
+      logic o;
+      logic [57:0] key;
+      logic [8:0] target;
+      logic [63:0] status;
+      logic [63:0] planted;
+      result_t r;
+
+      s = find_session(SOURCE_NAT, 0, 1, 256, 1);
+      key = direction_key(s, FORWARD, o);
+      target = key_set(key);
+      planted = make_word(1'b1, ~key[48:0], 6'd33, 1'b0, 1'b0, 5'd3) ^ 64'h2;
+      for (int w = 0; w < 4; w++) begin
+        config_write(table_address(target, w), 64'd0);
+        config_write(table_address(key_set(session_key(s, REVERSE)), w), 64'd0);
+      end
+      wait_maintenance();
+      config_read(A_STATUS, status);
+      cancels_before = model.cancels;
+      pointer = model.way_pointer[0];
+
+      send_packet(s, FORWARD, OP_LOOKUP, hf);
+      idle(4);
+      config_write(table_address(target, 3), planted);
+      idle(5);
+      for (int w = 0; w < 4; w++)
+        config_read_send(table_address(target, w), hw[w]);
+      config_read_send(A_STATUS, h_status);
+      send_packet(s, FORWARD, OP_LOOKUP, h_again);
+      wait_results();
+
+      r = result(hw[3]);
+      expect_true(model.cancels == cancels_before + 1,
+                  "configuration write did not meet the insert between its read and write");
+      expect_verdict(hf, 8'h0F, 8'h04, "insert met by a configuration write");
+      expect_true({r.engine, r.datum} === 64'd0 || word_holds({r.engine, r.datum}, key),
+                  $sformatf("planted word came back: way 3 reads %h", {r.engine, r.datum}));
+      expect_true(word_holds({r.engine, r.datum}, key) == (pointer == 3),
+                  $sformatf("key went elsewhere than way %0d", pointer));
+      if ({r.engine, r.datum} === 64'd0) begin
+        cleared++;
+        expect_true(result(h_status)[63:0] == status + 64'h1_0000,
+                    $sformatf("STATUS reads %h after the planted word was cleared, %h before",
+                              result(h_status)[63:0], status));
+      end else
+        kept++;
+      expect_verdict(h_again, 8'h0F, 8'h01, "lookup after the insert met by a configuration write");
+      expect_same_engine(hf, h_again, "lookup after the insert met by a configuration write");
+    endtask
+
     // Configuration space
 
     task automatic test_config();
       int handle;
-      logic [15:0] unused [14] = '{16'h0004, 16'h00FF, 16'h0FFF, 16'h1080, 16'h10FF, 16'h1FFF, 16'h2800, 16'h2FFF,
-                                   16'h3140, 16'h31FF, 16'h3200, 16'h4000, 16'h8000, 16'hFFFF};
+      logic [15:0] unused [$] = '{16'h0004, 16'h00FF, 16'h0FFF, 16'h1FFF, 16'h2800, 16'h2FFF, 16'h3140, 16'h31FF,
+                                  16'h3200, 16'h4000, 16'h8000, 16'hFFFF};
       logic [63:0] value;
       logic [15:0] written [16];
       session_t planted;
+
+      // Indirection addresses past the last entry, two of them where a short decode would alias entries
+      unused.push_back(A_IT + 16'(IT_ENTRIES));
+      unused.push_back(A_IT + 16'(IT_ENTRIES + 63));
+      unused.push_back(A_IT + 16'(2 * IT_ENTRIES - 1));
+      unused.push_back(A_IT + 16'h0200);
 
       // Reset values
       for (int a = 0; a < 4; a++)
@@ -904,8 +1255,10 @@
       wait_results();
       config_read(A_THRESHOLD, value);
       expect_true(value == 64'hFFF, "THRESHOLD reset value");
-      config_read(A_IT + 16'd70, value);
-      expect_true(value == 64'd6, "IT[70] reset value");
+      config_read(A_IT + 16'(IT_ENTRIES - 1), value);
+      expect_true(value == 64'((IT_ENTRIES - 1) % 64), "reset value of the last indirection entry");
+      config_read(A_IT + 16'(IT_ENTRIES), value);
+      expect_true(value == 64'd0, "indirection address past the table reads zero");
 
       // Registers keep only their fields
       config_write(A_THRESHOLD, '1);
@@ -968,6 +1321,8 @@
         config_read_send(unused[i], handle);
       for (int a = 0; a < 4; a++)
         config_read_send(16'(a), handle);
+      for (int i = 0; i < IT_ENTRIES; i++)
+        config_read_send(A_IT + 16'(i), handle);
       config_read_send(A_COUNTER + 16'd5, handle);
       config_read_send(A_LOAD + 16'd17, handle);
       wait_results();
@@ -1027,6 +1382,18 @@
           config_read_send(table_address(target, w), handle);
         wait_results();
         expect_true(model.cancels > cancels_before, "no configuration write met an operation waiting to write");
+      end
+
+      // Planted words against an insert, with the bank's way pointer in each position
+      begin
+        int kept;
+        int cleared;
+        kept = 0;
+        cleared = 0;
+        for (int n = 0; n < 4; n++)
+          config_write_during_insert(kept, cleared);
+        expect_true(kept == 1 && cleared == 3, $sformatf("%0d planted words replaced by the key and %0d cleared",
+                                                         kept, cleared));
       end
 
       // A configuration write to the set of a finished operation does not start it again

@@ -1,0 +1,58 @@
+Implementation runs
+===================
+
+Every run is at 833 ps on ``core_clk``, at the SS corner with 5% OCV, 10% on the typical-only SRAM views, scan flops
+and clock gates in place. Timing before the clock tree uses ideal clocks. Overflow is from the trial global route that
+``make flow-report`` runs on the placed database. No run has reached detailed routing, so there is no DRC count yet.
+The pictures ``adamite_fld_place.png`` and ``adamite_fld_congestion.png`` are written by ``flow/pictures.py`` from the
+last run's report (``make flow-report``) and show place-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells after synthesis
+     - cells placed
+     - design area (um2)
+   * - synth-1
+     - first full RTL, ``IT_ENTRIES`` = 128
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 75,203
+     -
+     -
+   * - place-1
+     - ``IT_ENTRIES`` = 64
+     - detailed placement
+     - -172.8
+     - -50.6
+     - +0.3
+     - 0
+     - not run
+     - 64,142
+     - 67,128
+     - 15,616 (57%)
+   * - place-2
+     - place-1 with the P4 window compare and the other path fixes
+     - detailed placement
+     - -129.8
+     - -2.0
+     - -0.9
+     - 0
+     - not run
+     - 65,827
+     - 66,237
+     - 15,662 (56%)
+
+Cells placed exclude the 4,494 tap and end cells. The design area counts standard cells and macros.
