@@ -152,4 +152,11 @@ These were found while writing the bench and the RTL. They are accepted for now 
      - low
      - The rules still give one engine for it. No test uses such a tuple.
      - none
+   * - 20
+     - An RTL assertion in the pending window (only a pending key is written) is masked only by the core's internal
+       reset, which at power-up takes effect a few cycles after ``core_rst_n`` because of the hand-shake with the
+       fabric side. A random-start simulation can trip it in those cycles, although nothing wrong is seen at the ports.
+     - low
+     - Not fixed yet. The assertion needs a qualifier that is valid before the first internal reset.
+     - seen with Verilator random start, seed 9; the twelve runs use seed 11
 

@@ -115,13 +115,16 @@ Sizing
      - two ``fakeregfile_64x64`` of 8.36 by 28.0 um
    * - standard cells (planned)
      - 6,500 um2
-     - about 50,000 placed cells, an estimate to be replaced by the first synthesis
+     - about 50,000 placed cells, the estimate before synthesis
+   * - standard cells (synthesized)
+     - 8,703 um2
+     - 65,827 cells at ``IT_ENTRIES`` = 64, run place-2
    * - core area at 53%
-     - 23,750 um2
-     - (6,500 + 6,086) / 0.53
+     - 27,837 um2
+     - (8,703 + 6,086) / 0.53, computed by the floorplan script from the synthesized area
    * - core outline
-     - about 135 by 176 um
-     - height to width 1.3, so width = (23,750 / 1.3) ^ 0.5
+     - 146.4 by 190.1 um
+     - height to width 1.3, so width = (27,837 / 1.3) ^ 0.5, rounded to the site and row grid
    * - flops
      - about 7,700
      - pipeline (about 3,000), window (about 2,200), indirection table and eligibility (about 900), loads (770), rest
@@ -130,8 +133,10 @@ Sizing
      - about 740 macro inputs, each needing about 50 ps of hold at every corner, about five buffers each
 
 ``IT_ENTRIES`` moves the size most, because each entry adds six flops, an eligibility flop and a 64-to-1 multiplexer
-of the over-threshold bits. It is set from the first synthesis so that the block comes nearest 50,000 placed cells,
-within the accepted range of 64 to 256. Throughput does not depend on it.
+of the over-threshold bits, about 100 cells. The first synthesis at 128 entries gave 75,203 cells, so it is set to 64,
+the accepted value nearest 50,000 placed cells. Throughput does not depend on it. Even at 64 the block places at about
+66,000 cells (run place-2), a third above the estimate, mostly in the two CRC trees (about 6,300 cells each), the
+window and the buffers of the speed-oriented mapping.
 
 Floorplan
 ---------

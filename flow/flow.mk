@@ -2,8 +2,12 @@
 
 FLOW_DESIGN := adamite_fld
 FLOW_OUT := build/$(FLOW_DESIGN)
-FLOW_LOGS := $(FLOW_OUT)/logs
-OPENROAD_RUN := openroad -no_init -no_splash -threads 8 -exit
+# The stages from the clock tree on read and write FLOW_DIR, so that they can run on a copy of the placement.
+FLOW_DIR ?= $(FLOW_OUT)
+FLOW_LOGS := $(FLOW_DIR)/logs
+FLOW_THREADS ?= 8
+export FLOW_THREADS
+OPENROAD_RUN := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 PYTHON_EXE ?= python3
 FLOW_MAKE := $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
@@ -27,11 +31,15 @@ INPUTS_3_pdn := $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_OPENROAD)
 INPUTS_4_scan := $(FLOW_OUT)/3_pdn.odb $(FLOW_OUT)/1_synth_sync.txt flow/scan.tcl flow/scan_rules.tcl $(FLOW_OPENROAD)
 INPUTS_5_1_global := $(FLOW_OUT)/4_scan.odb flow/place_global.tcl flow/scan_rules.tcl $(FLOW_SDC) $(FLOW_OPENROAD)
 INPUTS_5_2_place := $(FLOW_OUT)/5_1_global.odb flow/place_detail.tcl $(FLOW_SDC) $(FLOW_OPENROAD)
+INPUTS_6_cts := $(FLOW_DIR)/5_2_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_SDC) $(FLOW_OPENROAD)
+INPUTS_7_1_groute := $(FLOW_DIR)/6_cts.odb flow/route_global.tcl $(FLOW_SDC) $(FLOW_OPENROAD)
+INPUTS_7_2_route := $(FLOW_DIR)/7_1_groute.odb flow/route_detail.tcl $(FLOW_OPENROAD)
+INPUTS_8_final := $(FLOW_DIR)/7_2_route.odb flow/final.tcl $(FLOW_SDC) $(FLOW_OPENROAD)
 
 .SECONDEXPANSION:
-$(FLOW_OUT)/%.inputs: $$(INPUTS_$$*) flow-always
+%.inputs: $$(INPUTS_$$(notdir $$*)) flow-always
 	@mkdir -p $(@D)
-	@md5sum $(INPUTS_$*) > $@.new
+	@md5sum $(INPUTS_$(notdir $*)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Stages
@@ -60,13 +68,63 @@ $(FLOW_OUT)/5_1_global.odb: $(FLOW_OUT)/5_1_global.inputs
 $(FLOW_OUT)/5_2_place.odb: $(FLOW_OUT)/5_2_place.inputs
 	$(call run_stage,5_2_place,$(OPENROAD_RUN) flow/place_detail.tcl)
 
+FLOW_DIR_RUN := FLOW_DIR=$(FLOW_DIR) $(OPENROAD_RUN)
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.inputs
+	$(call run_stage,6_cts,$(FLOW_DIR_RUN) flow/cts.tcl)
+
+$(FLOW_DIR)/7_1_groute.odb: $(FLOW_DIR)/7_1_groute.inputs
+	$(call run_stage,7_1_groute,$(FLOW_DIR_RUN) flow/route_global.tcl)
+
+$(FLOW_DIR)/7_2_route.odb: $(FLOW_DIR)/7_2_route.inputs
+	$(call run_stage,7_2_route,$(FLOW_DIR_RUN) flow/route_detail.tcl)
+
+FLOW_FINAL := $(FLOW_DIR)/6_final
+FLOW_CORNERS := ss ff
+$(FLOW_FINAL).odb $(FLOW_FINAL).def $(FLOW_FINAL).v $(foreach corner,$(FLOW_CORNERS),$(FLOW_FINAL)_$(corner).spef) &: \
+    $(FLOW_DIR)/8_final.inputs
+	$(call run_stage,8_final,$(FLOW_DIR_RUN) flow/final.tcl)
+
+# GDS through KLayout with the platform's layer map. The generated technology file names its LEFs relative to
+# the DEF's folder, and the fake memories have no layout, so they stay empty cells.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram_256x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+FLOW_GDS := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FLOW_FINAL).gds: $(FLOW_FINAL).def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(FLOW_DIR)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_DIR)
+	$(call run_stage,8_gds,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(FLOW_DESIGN) -rd in_def=$< \
+	  -rd in_files="$(FLOW_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+# Hand-off views, each timing model in a session with its corner alone
+FLOW_VIEW_DIR := $(FLOW_DIR)/views
+FLOW_VIEWS := $(FLOW_VIEW_DIR)/$(FLOW_DESIGN).lef $(FLOW_VIEW_DIR)/$(FLOW_DESIGN).sdc \
+  $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEW_DIR)/$(FLOW_DESIGN)_$(corner).lib $(FLOW_VIEW_DIR)/$(FLOW_DESIGN)_$(corner).spef)
+$(FLOW_VIEW_DIR)/$(FLOW_DESIGN).lef: $(FLOW_FINAL).odb flow/views.tcl
+	$(call run_stage,9_lef,FLOW_VIEW=lef $(FLOW_DIR_RUN) flow/views.tcl)
+$(FLOW_VIEW_DIR)/$(FLOW_DESIGN).sdc: $(FLOW_FINAL).odb $(FLOW_SDC) flow/views.tcl
+	$(call run_stage,9_sdc,FLOW_VIEW=sdc $(FLOW_DIR_RUN) flow/views.tcl)
+$(FLOW_VIEW_DIR)/$(FLOW_DESIGN)_%.lib: $(FLOW_FINAL).odb $(FLOW_FINAL)_%.spef $(FLOW_SDC) flow/views.tcl
+	$(call run_stage,9_lib_$*,FLOW_VIEW=lib FLOW_CORNER=$* $(FLOW_DIR_RUN) flow/views.tcl)
+$(FLOW_VIEW_DIR)/$(FLOW_DESIGN)_%.spef: $(FLOW_FINAL)_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
 .PHONY: flow-always flow-synth flow-floorplan flow-pdn flow-scan flow-global flow-place
+.PHONY: flow-cts flow-groute flow-route flow-final flow-views
 flow-synth: $(FLOW_OUT)/1_synth.v
 flow-floorplan: $(FLOW_OUT)/2_floorplan.odb
 flow-pdn: $(FLOW_OUT)/3_pdn.odb
 flow-scan: $(FLOW_OUT)/4_scan.odb
 flow-global: $(FLOW_OUT)/5_1_global.odb
 flow-place: $(FLOW_OUT)/5_2_place.odb
+flow-cts: $(FLOW_DIR)/6_cts.odb
+flow-groute: $(FLOW_DIR)/7_1_groute.odb
+flow-route: $(FLOW_DIR)/7_2_route.odb
+flow-final: $(FLOW_FINAL).odb $(FLOW_FINAL).gds
+flow-views: $(FLOW_VIEWS)
 
 # Own checks on a placed database (default the detailed placement)
 CHECK_DB ?= $(FLOW_OUT)/5_2_place.odb
@@ -82,6 +140,18 @@ check-floorplan-scan: $(CHECK_DB)
 check-flow-database: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/adamite_fld_func.sdc $(OPENROAD_RUN) scripts/check_flow_database.tcl
 	CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/adamite_fld_shift.sdc CHECK_ENDPOINTS=0 $(OPENROAD_RUN) scripts/check_flow_database.tcl
+
+# Own checks on the final layout and netlist (default FLOW_DIR's)
+CHECK_FINAL ?= $(FLOW_FINAL)
+.PHONY: final-checks check-clock-tree check-scan-flush check-reset-sim
+final-checks: check-clock-tree check-scan-flush check-reset-sim
+check-clock-tree:
+	CHECK_FINAL=$(CHECK_FINAL) CHECK_SDC=constraints/adamite_fld_func.sdc $(OPENROAD_RUN) scripts/check_clock_tree.tcl
+	CHECK_FINAL=$(CHECK_FINAL) CHECK_SDC=constraints/adamite_fld_shift.sdc $(OPENROAD_RUN) scripts/check_clock_tree.tcl
+check-scan-flush:
+	$(PYTHON_EXE) scripts/gate_sim.py scan $(CHECK_FINAL).v --work $(dir $(CHECK_FINAL))sim
+check-reset-sim:
+	$(PYTHON_EXE) scripts/gate_sim.py reset $(CHECK_FINAL).v --work $(dir $(CHECK_FINAL))sim
 
 # Placement report, congestion and pictures
 .PHONY: flow-report

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/platform.tcl
-set out build/$design
+set out [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/$design"}]
 set_thread_count $threads
 
 read_lef $tech_lef
@@ -11,6 +11,8 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
 suppress_message STA 1140
+# A timing view is written with its own corner alone loaded, or it takes the slow clock-to-output.
+if {[info exists ::env(FLOW_CORNER)]} { set corners $::env(FLOW_CORNER) }
 define_corners {*}$corners
 foreach corner $corners {
   foreach vt $vt_order {

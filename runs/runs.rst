@@ -55,4 +55,16 @@ last run's report (``make flow-report``) and show place-2.
      - 66,237
      - 15,662 (56%)
 
+   * - cts-trial-1
+     - place-1
+     - clock tree, global route (stopped)
+     - -71.1 after the tree, -671.4 after global route
+     - -34.1, -269.2
+     - -1.9, -366.2
+     - 0
+     - not run
+     - 64,142
+     - 73,445 after the tree
+     - 16,328 (60%)
+
 Cells placed exclude the 4,494 tap and end cells. The design area counts standard cells and macros.

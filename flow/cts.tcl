@@ -1,0 +1,134 @@
+# Clock tree, post-tree timing repair and detailed placement
+source flow/load.tcl
+source flow/clock_report.tcl
+read_db $out/5_2_place.odb
+read_flow_constraints
+set_flow_parasitics
+set_flow_dont_use
+
+# The platform estimates clock wires at 51 ohm/um, a mix of the lower layers. The trunks and leaves are
+# routed mostly on M5 (19 ohm/um), so the tree is built against that layer.
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDefUnits])}]
+
+# Macro clock pins off the tree
+# Left on the clock net, the SRAMs and register files get a macro tree of their own and are clocked well
+# ahead of the flops. Their pins leave the net here and join the register tree once it stands.
+set core_clock_net [[$block findBTerm core_clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$core_clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_clock_pins $iterm }
+}
+foreach iterm $macro_clock_pins { $iterm disconnect }
+puts "Macro clock pins held off the tree: [llength $macro_clock_pins]"
+
+# Tree
+# core_clk enters at the north-east corner and reaches about 7,800 flops and 35 clock gates spread over the
+# whole core; fab_clk reaches about 170 flops under the credit pins on the south edge, so its tree stays
+# there. Leaves of 24 sinks within 30 um keep one leaf inside a 16 um way channel or one stretch of the
+# 30 um request band, and buffers up to BUFx12 drive them on M5 with room under the slew limit.
+repair_clock_inverters
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_um \
+  -distance_between_buffers $cts_buffer_distance_um -apply_ndr none -repair_clock_nets
+
+# Macro clock pins onto the register tree
+# Each macro gets a buffer of its own beside its clock pins, fed from the net one level above the nearest
+# ungated register leaf, so that it sees about the mean flop arrival. Hung on a leaf directly, the long
+# wire to the pin made the macros the latest sinks of the tree and cost hold buffers on every macro input.
+proc gated {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} { return 0 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr flops }
+  }
+  if {!$flops || [gated $net]} continue
+  lassign [[$driver getInst] getLocation] x y
+  lappend leaves [list [$driver getInst] $x $y]
+}
+if {![llength $leaves]} { error "no ungated register leaf found on the clock tree" }
+
+set macro_buffer_master [[ord::get_db] findMaster $cts_macro_buffer]
+set pins_by_macro {}
+foreach iterm $macro_clock_pins { dict lappend pins_by_macro [$iterm getInst] $iterm }
+dict for {macro iterms} $pins_by_macro {
+  set px 0
+  set py 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set px [expr {$px + $x / [llength $iterms]}]
+    set py [expr {$py + $y / [llength $iterms]}]
+  }
+  set nearest ""
+  set nearest_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_buffer x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf_buffer
+      set nearest_distance $distance
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+
+  # The buffer stands a little outside the pin edge and is legalized with the repair buffers.
+  set box [$macro getBBox]
+  set step [expr {round(2.0 * $dbu)}]
+  set bx [expr {$px < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $step : [$box xMax] + $step}]
+  set name [string map {\\ {} . _ [ {} ] {}} [$macro getName]]
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$name]
+  set net [odb::dbNet_create $block clknet_macro_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms { $iterm connect $net }
+  $buffer setLocation $bx [expr {round($py)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clocked from %s, %.1f um from the leaf" [$macro getName] [$feed getName] \
+    [expr {$nearest_distance / $dbu}]]
+}
+global_connect
+
+# Port budgets from the built tree
+# The SDC places every port delay against the register nearest the mean arrival once ::clock_tree_built is
+# set, so it is read again now that the tree has its latency.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_flow_constraints
+report_stage 6_cts_tree
+
+# Setup at the slow corner and hold at the fast one, both loaded
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_pct -max_passes $repair_passes
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
+
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+estimate_parasitics -placement
+report_stage 6_cts
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -corner $report_corner \
+  > $out/6_cts_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -corner ff \
+  >> $out/6_cts_paths.rpt
+report_clock_tree $out/6_cts_clock.rpt
+write_db $out/6_cts.odb

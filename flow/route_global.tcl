@@ -1,0 +1,49 @@
+# Global route, repair on its parasitics, and antennas
+source flow/load.tcl
+source flow/clock_report.tcl
+read_db $out/6_cts.odb
+set_flow_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+set_flow_dont_use
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_flow_constraints
+
+# No overflow is accepted on any layer, so the router stops with an error rather than leave one.
+set_placement_padding -global -left $place_pad_left -right $place_pad_right
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out/7_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 7_1_groute_first
+report_clock_tree $out/7_1_groute_clock.rpt
+
+# Repair on global-route parasitics
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/7_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_pct -max_passes $repair_passes
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_pct
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/7_1_congestion_timing.rpt
+
+# Antennas
+# The ASAP7 technology LEF states no antenna rules and the library has no diode, so both steps find nothing
+# here today. They stay so that a rule added to the LEF is not passed over.
+repair_antennas -iterations 3
+check_antennas -report_file $out/7_1_antennas.rpt
+check_placement -verbose
+
+global_connect
+estimate_parasitics -global_routing
+report_stage 7_1_groute
+report_wire_length -global_route -summary
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end -corner $report_corner \
+  > $out/7_1_groute_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -corner ff \
+  >> $out/7_1_groute_paths.rpt
+write_guides $out/7_1_groute.guide
+write_db $out/7_1_groute.odb

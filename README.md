@@ -14,11 +14,49 @@ their way channels, the request band between the rows, and the counter memories 
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. As of commit 1fe7284 (RTL, bench and flow), the RTL is complete at full size and
+passes its testbench, mutants and coverage, and the flow places it at the real clock, but setup timing after placement
+is still 130 ps short at the slow corner. The clock tree, routing, GDS, the whole sign-off run and the ECO have not been
+run on the design. RTL freeze has not been declared.
+
+| item | state |
+|---|---|
+| specification, review table, Murphi models | written; both models pass (`make model`, about four minutes) |
+| RTL | complete, `IT_ENTRIES` = 64 (runs/synth-1.rst) |
+| testbench | twelve runs pass; mutants 29 of 30 and 20 of 20 caught; coverage 100% of lines and 99.6% of branches |
+| placement at 833 ps | WNS -129.8 ps, TNS -2.0 ns at SS (place-2), target for this stage -42 ps |
+| clock tree, routing, GDS, hand-off views | scripts being written, not run on this database |
+| `signoff run` in full | not run; CI runs its lock, design, bench, mutants and coverage checks and its early run |
+| ECO revision | not started; `signoff/adamite_fld_eco.limits.toml` is locked but has no configuration yet |
+
+The design is one flat level, so no flat timing across a hierarchy is needed. Two mutants survive: a read enable of
+the returned-counter memory stuck at 1, which changes only which reads are made and never an output, and a sequencer
+cancel term that signoff proved equivalent in one draw. An RTL assertion in the pending window can fire in a
+random-start simulation before the core's internal reset has taken effect (seen with Verilator seed 9, not in the
+twelve runs), because the assertion is only masked by the internal reset.
 
 ## Targets
 
-TARGET_TABLE
+Figures name the run that gave them: a bench run (`+test=NAME`) or a flow run recorded in runs/runs.rst. Timing before
+the clock tree uses ideal clocks, and figures that involve the SRAMs rest on their typical-only views, so they are
+estimates.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| core clock | 833 ps at SS, 0.63 V, 100 C, 5% OCV | WNS -129.8 ps, TNS -2.0 ns after placement (not met) | place-2 |
+| hold | met at SS and FF | -0.9 ps at placement with ideal clocks; not repaired or checked at FF | place-2 |
+| throughput | one result per cycle | 100% | `+test=workload` |
+| latency | fixed, at most 11 cycles | 10 cycles, spread 0 | `+test=workload` |
+| SLVT cells | at most 25% | 11.2% of 66,227 cells | place-2, `scripts/check_slvt.tcl` |
+| outline | rectangle, height to width 1.3, 53% starting utilization | 146.4 by 190.1 um core, 1.298, 53.1% at the start, 56.3% placed | place-2, `scripts/check_utilization.tcl` |
+| west request inputs | 333 ps input delay | constrained; slack not reported separately | place-2 |
+| east result outputs | 417 ps output delay | constrained; slack not reported separately | place-2 |
+| south credit inputs | 450 ps input delay | constrained; slack not reported separately | place-2 |
+| signal routing layers | M1 to M7 | trial global route on M2 to M7 | place-2 |
+| global-routing overflow | none on any layer | 0 (trial global route, 33.2% usage) | place-2 |
+| static IR drop | 3% per rail | not run | |
+| cells | about 50,000 placed | 66,237 placed (65,827 after synthesis) | place-2 |
+| ECO | at most 80 cells added, 150 moved | not started | |
 
 ## Using it
 
