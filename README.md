@@ -25,13 +25,13 @@ run on the design. RTL freeze has not been declared.
 | RTL | complete, `IT_ENTRIES` = 64 (runs/synth-1.rst) |
 | testbench | twelve runs pass; mutants 29 of 30 and 20 of 20 caught; coverage 100% of lines and 99.6% of branches |
 | placement at 833 ps | WNS -129.8 ps, TNS -2.0 ns at SS (place-2), target for this stage -42 ps |
-| clock tree, routing, GDS, hand-off views | scripts being written, not run on this database |
+| clock tree, routing, GDS, hand-off views | scripts written; the tree was tried on the place-1 database and broke down after global route (runs/cts-trial-1.rst); routing, GDS and views not run |
 | `signoff run` in full | not run; CI runs its lock, design, bench, mutants and coverage checks and its early run |
 | ECO revision | not started; `signoff/adamite_fld_eco.limits.toml` is locked but has no configuration yet |
 
-The design is one flat level, so no flat timing across a hierarchy is needed. Two mutants survive: a read enable of
-the returned-counter memory stuck at 1, which changes only which reads are made and never an output, and a sequencer
-cancel term that signoff proved equivalent in one draw. An RTL assertion in the pending window can fire in a
+The design is one flat level, so no flat timing across a hierarchy is needed. One mutant survives: a read enable of
+the returned-counter memory stuck at 1, which changes only which reads are made and never an output, so no test at the
+ports can catch it. A second one, a sequencer cancel term, was proved equivalent by signoff and replaced. An RTL assertion in the pending window can fire in a
 random-start simulation before the core's internal reset has taken effect (seen with Verilator seed 9, not in the
 twelve runs), because the assertion is only masked by the internal reset.
 
@@ -66,7 +66,7 @@ contain. Only its verdict SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: bench, design and lock checks, mutants and coverage, the flow through global placement, the project's floorplan and scan checks, and signoff's early run on the placed database |
+| `make test` | the CI test (about 25 minutes on 8 threads): bench, design and lock checks, mutants and coverage, the flow through global placement, the project's floorplan and scan checks, and signoff's early run on the placed database |
 | `make flow-place` | synthesis, floorplan, power grid, scan, global and detailed placement, each stage with a checkpoint in `build/adamite_fld/` |
 | `make flow-report` | placement report, trial global route and the pictures in `runs/` |
 | `make model` | the Murphi models of the window and maintenance protocol (needs the Debian package rumur; not part of CI) |
