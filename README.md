@@ -66,7 +66,7 @@ contain. Only its verdict SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test (about 25 minutes on 8 threads): bench, design and lock checks, mutants and coverage, the flow through global placement, the project's floorplan and scan checks, and signoff's early run on the placed database |
+| `make test` | the CI test (about 20 minutes on 8 threads): bench, design and lock checks, mutants and coverage, the flow through global placement, the project's floorplan and scan checks, and signoff's early run on the placed database |
 | `make flow-place` | synthesis, floorplan, power grid, scan, global and detailed placement, each stage with a checkpoint in `build/adamite_fld/` |
 | `make flow-report` | placement report, trial global route and the pictures in `runs/` |
 | `make model` | the Murphi models of the window and maintenance protocol (needs the Debian package rumur; not part of CI) |
