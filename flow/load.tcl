@@ -1,4 +1,4 @@
-# Views and helpers shared by the OpenROAD stages
+# Views and procedures common to the OpenROAD stages
 
 source flow/settings.tcl
 source flow/platform.tcl
