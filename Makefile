@@ -2,7 +2,7 @@
 
 SIGNOFF_CONFIG := signoff/adamite_fld.toml
 
-.PHONY: all test check-function
+.PHONY: all test check-function signoff
 all: flow-place
 
 include flow/flow.mk
@@ -15,3 +15,19 @@ check-function:
 
 # The test command of the README, run by CI
 test: check-function ci-flow
+
+# Full sign-off: every stage to GDS and the hand-off views, the project's own checks on the final layout, then the
+# signoff command. Every step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_STEPS := flow-final flow-views final-checks final-flow-checks signoff-run
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+
+.PHONY: final-flow-checks signoff-run
+final-flow-checks:
+	$(MAKE) flow-checks CHECK_DB=$(FLOW_FINAL).odb
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/adamite_fld

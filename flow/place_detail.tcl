@@ -10,6 +10,10 @@ buffer_ports
 repair_design
 report_stage 5_2_repair
 
+# Setup at the slow corner before legalization, so that the tree starts from a placement near its period
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_pct -max_passes $repair_passes
+report_stage 5_2_timing
+
 # The detailed placer takes a density-limited blockage for a full one and would empty the way channels, so
 # their blockages turn soft once global placement has spread the cells.
 foreach blockage [[ord::get_db_block] getBlockages] { $blockage setSoft }

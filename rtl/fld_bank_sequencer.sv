@@ -182,12 +182,19 @@ module fld_bank_sequencer (
   logic [3:0]      same_pair_key;
   logic [3:0][3:0] age_at_least;
 
+  // The SRAM data arrive late and the parity tree is the deepest part, so every class is
+  // formed without parity first and the parity result joins at a last gate of its own.
+  (* keep *) logic [3:0] key_raw;
+  (* keep *) logic [3:0] pair_key_raw;
+
   for (genvar w = 0; w < 4; w++) begin : g_class
     assign parity_bad[w] = ^read_data[w];
     assign live[w] = read_data[w][63] & !parity_bad[w];
     assign signature_equal[w] = read_data[w][62:14] == signature_q;
-    assign same_key[w] = live[w] & signature_equal[w] & (read_data[w][7] == direction_q);
-    assign same_pair_key[w] = live[w] & (read_data[w][62:14] == pair_signature_q) & (read_data[w][7] == pair_direction_q);
+    assign key_raw[w] = read_data[w][63] & signature_equal[w] & (read_data[w][7] == direction_q);
+    assign pair_key_raw[w] = read_data[w][63] & (read_data[w][62:14] == pair_signature_q) & (read_data[w][7] == pair_direction_q);
+    assign same_key[w] = key_raw[w] & !parity_bad[w];
+    assign same_pair_key[w] = pair_key_raw[w] & !parity_bad[w];
     for (genvar v = 0; v < 4; v++) begin : g_age
       assign age_at_least[w][v] = read_data[w][5:1] >= read_data[v][5:1];
     end
@@ -214,6 +221,8 @@ module fld_bank_sequencer (
   logic [3:0]      kept_modify;
   logic [3:0][5:0] kept_low;
   logic [3:0]      kept_write;
+  (* keep *) logic [3:0] modify_raw;
+  (* keep *) logic [3:0] zero_raw;
 
   for (genvar w = 0; w < 4; w++) begin : g_kept
     logic [4:0] age;
@@ -223,11 +232,13 @@ module fld_bank_sequencer (
 
     assign age = read_data[w][5:1];
     assign age_next = age + 5'd1;
-    assign refresh_way = kind_q == KIND_REFRESH && live[w] && signature_equal[w] && age != 5'd0;
-    assign aging_way = kind_q == KIND_AGING && live[w];
-    assign kept_zero[w] = parity_bad[w] | (aging_way & age == 5'd31);
-    assign kept_modify[w] = refresh_way | aging_way;
-    assign kept_write[w] = parity_bad[w] | refresh_way | aging_way;
+    assign refresh_way = kind_q == KIND_REFRESH && read_data[w][63] && signature_equal[w] && age != 5'd0;
+    assign aging_way = kind_q == KIND_AGING && read_data[w][63];
+    assign modify_raw[w] = refresh_way | aging_way;
+    assign zero_raw[w] = aging_way & age == 5'd31;
+    assign kept_zero[w] = parity_bad[w] | zero_raw[w];
+    assign kept_modify[w] = modify_raw[w] & !parity_bad[w];
+    assign kept_write[w] = parity_bad[w] | modify_raw[w];
 
     always_comb begin
       if (kind_q == KIND_REFRESH)
@@ -254,7 +265,7 @@ module fld_bank_sequencer (
   logic [3:0]       kept_modify_q;
   logic [3:0][5:0]  kept_low_q;
   logic [3:0]       kept_write_q;
-  logic [2:0]       bad_count_q;
+  logic [3:0]       parity_bad_q;
   logic [3:0]       live_q;
   logic [3:0]       same_key_q;
   logic [3:0]       same_pair_key_q;
@@ -275,7 +286,7 @@ module fld_bank_sequencer (
     kept_modify_q <= kept_modify;
     kept_low_q <= kept_low;
     kept_write_q <= kept_write;
-    bad_count_q <= 3'(parity_bad[0]) + 3'(parity_bad[1]) + 3'(parity_bad[2]) + 3'(parity_bad[3]);
+    parity_bad_q <= parity_bad;
     live_q <= live;
     same_key_q <= same_key;
     same_pair_key_q <= same_pair_key;
@@ -374,6 +385,6 @@ module fld_bank_sequencer (
   assign written_valid = write_fire && kind_q == KIND_INSERT;
   assign written_entry = entry_q;
   assign written_keys = pair_q ? 2'b11 : (reply_q ? 2'b10 : 2'b01);
-  assign parity_count = write_fire ? bad_count_q : 3'd0;
+  assign parity_count = write_fire ? 3'(parity_bad_q[0]) + 3'(parity_bad_q[1]) + 3'(parity_bad_q[2]) + 3'(parity_bad_q[3]) : 3'd0;
 
 endmodule

@@ -264,7 +264,6 @@ module fld_pending_window (
   // allocated before entry i. Only live entries are ever compared, and each live pair was
   // ordered when the later one was allocated, so these flops need no reset.
   wire [ENTRIES-1:0] older [ENTRIES];
-  wire [ENTRIES-1:0] older_next [ENTRIES];
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_row
     for (genvar j = 0; j < ENTRIES; j++) begin : g_column
@@ -283,28 +282,20 @@ module fld_pending_window (
       end else if (i == j) begin : g_self
         assign older[i][j] = 1'b0;
       end
-
-      // A new entry is younger than all others
-      assign older_next[i][j] = !allocate[j] & (allocate[i] | older[i][j]);
     end
-  end
-
-  // Banks and set match of every entry as it will stand in the next cycle
-  logic [ENTRIES-1:0] key1_bank;
-  logic [ENTRIES-1:0] key2_bank;
-  logic [ENTRIES-1:0] same_set_next;
-
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_key_bank
-    assign key1_bank[i] = allocate[i] ? insert_key1[57] : key1_q[i][57];
-    assign key2_bank[i] = allocate[i] ? insert_key2[57] : key2_q[i][57];
-    assign same_set_next[i] = allocate[i] ? insert_key1[57:49] == insert_key2[57:49] : same_set_q[i];
   end
 
   // Oldest unwritten key of each bank for its sequencer. The choice is made from the
   // next state and registered, so that in the cycle of the pick only the multiplexer lies
   // between the window and the SRAM address. Only the bank's own sequencer writes its
   // keys, and whether it writes is known late, so the choice is made both ways and the
-  // write selects one.
+  // write selects one. The entry being allocated is younger than every held key, so it is
+  // the choice only when no held key is left, and the insert's bank bits, which come late,
+  // enter at the last multiplexer.
+  logic new_same_set;
+
+  assign new_same_set = insert_key1[57:49] == insert_key2[57:49];
+
   for (genvar b = 0; b < 2; b++) begin : g_offer
     logic [1:0][ENTRIES-1:0] first_next;
     logic [1:0][ENTRIES-1:0] second_next;
@@ -321,13 +312,19 @@ module fld_pending_window (
     logic                    chosen_pair_direction;
     logic [5:0]              chosen_engine;
     logic [3:0]              chosen_entry;
+    logic                    new1;
+    logic                    new2;
+
+    assign new1 = inserted && insert_key1[57] == b;
+    assign new2 = inserted && insert_key2[57] == b;
 
     for (genvar c = 0; c < 2; c++) begin : g_case
-      logic [ENTRIES-1:0] candidate1;
-      logic [ENTRIES-1:0] candidate2;
-      logic [ENTRIES-1:0] candidate;
-      logic [ENTRIES-1:0] oldest;
-      logic [ENTRIES-1:0] pair;
+      logic [ENTRIES-1:0] held1;
+      logic [ENTRIES-1:0] held2;
+      logic [ENTRIES-1:0] held;
+      logic [ENTRIES-1:0] held_oldest;
+      logic [ENTRIES-1:0] held_pair;
+      logic               any_held;
 
       for (genvar i = 0; i < ENTRIES; i++) begin : g_candidate
         logic taken1;
@@ -335,24 +332,25 @@ module fld_pending_window (
 
         assign taken1 = c == 1 && written_entry[b] == 4'(i) && written_keys[b][0];
         assign taken2 = c == 1 && written_entry[b] == 4'(i) && written_keys[b][1];
-        assign candidate1[i] = (allocate[i] || (life1_q[i] == LIFE_PENDING && !taken1)) && key1_bank[i] == b;
-        assign candidate2[i] = (allocate[i] || (life2_q[i] == LIFE_PENDING && !taken2)) && key2_bank[i] == b;
-        assign oldest[i] = candidate[i] & ((candidate & older_next[i]) == '0);
-        assign pair[i] = candidate1[i] & candidate2[i] & same_set_next[i];
+        assign held1[i] = life1_q[i] == LIFE_PENDING && !taken1 && key1_q[i][57] == b;
+        assign held2[i] = life2_q[i] == LIFE_PENDING && !taken2 && key2_q[i][57] == b;
+        assign held_oldest[i] = held[i] & ((held & older[i]) == '0);
+        assign held_pair[i] = held1[i] & held2[i] & same_set_q[i];
       end
 
-      assign candidate = candidate1 | candidate2;
-      assign first_next[c] = oldest & candidate1;
-      assign second_next[c] = oldest & ~candidate1;
-      assign pair_next[c] = (oldest & pair) != '0;
-      // The OR of all candidates is built from groups of four, which keeps it a tree
-      (* keep *) logic [3:0] candidate_group;
+      assign held = held1 | held2;
+      // The OR of all held keys is built from groups of four, which keeps it a tree
+      (* keep *) logic [3:0] held_group;
 
       for (genvar g = 0; g < 4; g++) begin : g_group
-        assign candidate_group[g] = candidate[4*g +: 4] != 4'd0;
+        assign held_group[g] = held[4*g +: 4] != 4'd0;
       end
 
-      assign any_next[c] = candidate_group != 4'd0;
+      assign any_held = held_group != 4'd0;
+      assign first_next[c] = any_held ? (held_oldest & held1) : (new1 ? allocate : '0);
+      assign second_next[c] = any_held ? (held_oldest & ~held1) : ((new2 && !new1) ? allocate : '0);
+      assign pair_next[c] = any_held ? (held_oldest & held_pair) != '0 : new1 & new2 & new_same_set;
+      assign any_next[c] = any_held | new1 | new2;
     end
 
     always_ff @(posedge clk) begin

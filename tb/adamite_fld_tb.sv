@@ -658,6 +658,20 @@ module adamite_fld_tb;
       return random_session(kind);
     endfunction
 
+    // A NAT session whose two keys lie in one set of the bank, about one random session in 1,024
+    function automatic session_t find_session_sharing_set(int kind, int bank);
+      for (int tries = 0; tries < 40000; tries++) begin
+        session_t s;
+        logic [57:0] forward_key;
+        s = random_session(kind);
+        forward_key = session_key(s, FORWARD);
+        if (key_bank(forward_key) == bank[0] && key_set(session_key(s, REVERSE)) == key_set(forward_key))
+          return s;
+      end
+      error("no session found with both keys in one set");
+      return random_session(kind);
+    endfunction
+
     function automatic int entry_engine(int entry);
       return int'(model.it[entry]);
     endfunction

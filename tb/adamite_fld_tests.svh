@@ -746,12 +746,94 @@
       pointer = (pointer + (kind == PLAIN ? 2 : 1)) % 4;
     endtask
 
-    // Five sessions in one set, and the way preference by direction
+    // A pair insert into a set that already holds the reply key's entry, either left over after the forward
+    // entry was cleared (way -1) or planted at the given way with another engine and age. The reply key must be
+    // written over its own way, so that each key is held by exactly one way.
+    task automatic victim_pair_over_reply(session_t s, int bank, int planted_way);
+      int h0;
+      int hf;
+      int hr;
+      int hw [4];
+      int pointer;
+      int reply_way;
+      int forward_way;
+      logic fo;
+      logic ro;
+      logic [57:0] forward_key;
+      logic [57:0] reverse_key;
+      logic [8:0] target;
+      logic [5:0] engine;
+      logic [63:0] expected [4];
+      logic [63:0] words [4];
+      string origin;
+      string what;
+
+      origin = planted_way >= 0 ? string'("planted") : string'("remaining");
+      what = $sformatf("pair over a %s reply entry in bank %0d", origin, bank);
+      forward_key = direction_key(s, FORWARD, fo);
+      reverse_key = direction_key(s, REVERSE, ro);
+      target = key_set(forward_key);
+
+      wait_maintenance();
+      for (int w = 0; w < 4; w++)
+        config_write(table_address(target, w), 64'd0);
+      if (planted_way >= 0) begin
+        reply_way = planted_way;
+        config_write(table_address(target, reply_way), make_word(1'b1, reverse_key[48:0], 6'd50, ro, 1'b1, 5'd9));
+      end else begin
+        lookup(s, FORWARD);
+        idle(30);
+        wait_maintenance();
+        void'(model_word(reverse_key, ro, reply_way));
+        void'(model_word(forward_key, fo, forward_way));
+        config_write(table_address(target, forward_way), 64'd0);
+      end
+      idle(4);
+
+      pointer = model.way_pointer[bank];
+      send_packet(s, FORWARD, OP_LOOKUP, h0);
+      idle(30);
+      send_packet(s, FORWARD, OP_PROBE, hf);
+      send_packet(s, REVERSE, OP_PROBE, hr);
+      for (int w = 0; w < 4; w++)
+        config_read_send(table_address(target, w), hw[w]);
+      wait_results();
+
+      for (int w = 0; w < 4; w++)
+        words[w] = {result(hw[w]).engine, result(hw[w]).datum};
+      engine = result(h0).engine;
+      forward_way = pointer == reply_way ? (pointer + 1) % 4 : pointer;
+      foreach (expected[w]) expected[w] = '0;
+      expected[forward_way] = make_word(1'b1, forward_key[48:0], engine, fo, 1'b0, 5'd0);
+      expected[reply_way] = make_word(1'b1, reverse_key[48:0], engine, ro, 1'b1, 5'd0);
+      expect_verdict(h0, 8'h0F, 8'h04, what);
+      expect_verdict(hf, 8'h2F, 8'h01, {what, ": forward packet"});
+      expect_verdict(hr, 8'h2F, 8'h21, {what, ": reply packet"});
+      expect_same_engine(h0, hf, {what, ": forward packet"});
+      expect_same_engine(h0, hr, {what, ": reply packet"});
+      for (int k = 0; k < 2; k++) begin
+        int holders;
+        holders = 0;
+        for (int w = 0; w < 4; w++)
+          if (word_holds(words[w], k == 0 ? forward_key : reverse_key) && words[w][7] === (k == 0 ? fo : ro))
+            holders++;
+        expect_true(holders == 1, $sformatf("%s: %0d ways hold the key of direction %0d, expected one", what,
+                                            holders, k));
+      end
+      for (int w = 0; w < 4; w++)
+        expect_true(words[w] === expected[w], $sformatf("%s: set %h way %0d reads %h, expected %h", what, target, w,
+                                                        words[w], expected[w]));
+      $display("pair over a reply entry: bank %0d set %h, %s reply at way %0d, forward key to way %0d", bank, target,
+               origin, reply_way, forward_way);
+    endtask
+
+    // Five sessions in one set, the way preference by direction, and pairs over a reply entry
 
     task automatic test_set_victim();
       session_t six [6];
       session_t plain;
       session_t preferred;
+      session_t sharing;
       logic [8:0] crowded;
       int hits;
       int handle;
@@ -869,6 +951,15 @@
         expect_true(result(h[2]).engine == 6'd5, "engine of the only matching way");
         expect_verdict(h[3], 8'h03, 8'h00, "an invalid way with the key's signature does not match");
       end
+
+      // Both keys of a session in one set, with the reply key's entry already in each way
+      for (int bank = 0; bank < 2; bank++) begin
+        victim_pair_over_reply(find_session_sharing_set(DESTINATION_NAT, bank), bank, -1);
+        sharing = find_session_sharing_set(SOURCE_NAT, bank);
+        for (int w = 0; w < 4; w++)
+          victim_pair_over_reply(sharing, bank, w);
+      end
+      wait_maintenance();
     endtask
 
     // Parity errors
