@@ -22,6 +22,8 @@ export RTL_FILES RTL_INCLUDES
 FLOW_COMMON := flow/settings.tcl flow/platform.tcl
 FLOW_OPENROAD := $(FLOW_COMMON) flow/load.tcl
 FLOW_SDC := constraints/adamite_fld_func.sdc constraints/adamite_fld_shift.sdc
+# Settings of the stages after placement, which only those stages hash
+FLOW_LATE := flow/route_settings.tcl
 
 # A stage reruns when the content of its inputs changes, not their dates: each stage's inputs are hashed
 # into a stamp that is rewritten only when the hash differs.
@@ -31,10 +33,10 @@ INPUTS_3_pdn := $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl $(FLOW_OPENROAD)
 INPUTS_4_scan := $(FLOW_OUT)/3_pdn.odb $(FLOW_OUT)/1_synth_sync.txt flow/scan.tcl flow/scan_rules.tcl $(FLOW_OPENROAD)
 INPUTS_5_1_global := $(FLOW_OUT)/4_scan.odb flow/place_global.tcl flow/scan_rules.tcl $(FLOW_SDC) $(FLOW_OPENROAD)
 INPUTS_5_2_place := $(FLOW_OUT)/5_1_global.odb flow/place_detail.tcl $(FLOW_SDC) $(FLOW_OPENROAD)
-INPUTS_6_cts := $(FLOW_DIR)/5_2_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_SDC) $(FLOW_OPENROAD)
-INPUTS_7_1_groute := $(FLOW_DIR)/6_cts.odb flow/route_global.tcl $(FLOW_SDC) $(FLOW_OPENROAD)
-INPUTS_7_2_route := $(FLOW_DIR)/7_1_groute.odb flow/route_detail.tcl $(FLOW_OPENROAD)
-INPUTS_8_final := $(FLOW_DIR)/7_2_route.odb flow/final.tcl $(FLOW_SDC) $(FLOW_OPENROAD)
+INPUTS_6_cts := $(FLOW_DIR)/5_2_place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_SDC) $(FLOW_OPENROAD) $(FLOW_LATE)
+INPUTS_7_1_groute := $(FLOW_DIR)/6_cts.odb flow/route_global.tcl $(FLOW_SDC) $(FLOW_OPENROAD) $(FLOW_LATE)
+INPUTS_7_2_route := $(FLOW_DIR)/7_1_groute.odb flow/route_detail.tcl $(FLOW_OPENROAD) $(FLOW_LATE)
+INPUTS_8_final := $(FLOW_DIR)/7_2_route.odb flow/final.tcl $(FLOW_SDC) $(FLOW_OPENROAD) $(FLOW_LATE)
 
 .SECONDEXPANSION:
 %.inputs: $$(INPUTS_$$(notdir $$*)) flow-always

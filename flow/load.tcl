@@ -1,6 +1,7 @@
 # Views and procedures common to the OpenROAD stages
 
 source flow/settings.tcl
+source flow/route_settings.tcl
 source flow/platform.tcl
 set out [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/$design"}]
 set_thread_count $threads

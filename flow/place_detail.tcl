@@ -5,6 +5,13 @@ read_flow_constraints
 set_flow_parasitics
 set_flow_dont_use
 
+# One tie cell beside each constant pin, in place of synthesis's single tie cell of each kind
+foreach tie [list $synth_tie_high $synth_tie_low] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+
 estimate_parasitics -placement
 buffer_ports
 repair_design

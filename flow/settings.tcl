@@ -58,25 +58,8 @@ set place_timing_overflow {30}
 set place_pad_left 1
 set place_pad_right 1
 
-# Clock tree
-set clock_wire_layer M5
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer BUFx24_ASAP7_75t_L
-set cts_macro_buffer BUFx12f_ASAP7_75t_L
-set cts_cluster_size 24
-set cts_cluster_um 30
-set cts_buffer_distance_um 60
-
-# Timing repair after the tree (ps)
+# Setup repair, at placement and after the tree (ps)
 set setup_margin_ps 0
-set hold_margin_ps 10
 set repair_tns_pct 100
 set repair_passes 10
-set hold_buffer_pct 40
 
-# Routing
-set route_iterations 64
-
-# Finishing
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L}

@@ -75,6 +75,10 @@ abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use
   -constr $out/1_synth_abc.constr -D $synth_clock_ps
 
 splitnets
+# The kept wires only shape the logic that ABC sees. Released after mapping, those that synthesis made constant
+# (padding slices of the endpoint compares, fixed carries of the counter adders) go away instead of becoming
+# buffers on a tie cell.
+setattr -unset keep w:*
 opt_clean -purge
 hilomap -singleton -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y

@@ -5,7 +5,7 @@ Every run is at 833 ps on ``core_clk``, at the SS corner with 5% OCV, 10% on the
 and clock gates in place. Timing before the clock tree uses ideal clocks. Overflow is from the trial global route that
 ``make flow-report`` runs on the placed database. No run has reached detailed routing, so there is no DRC count yet.
 The pictures ``adamite_fld_place.png`` and ``adamite_fld_congestion.png`` are written by ``flow/pictures.py`` from the
-last run's report (``make flow-report``) and show place-3.
+last run's report (``make flow-report``) and show place-4.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +65,17 @@ last run's report (``make flow-report``) and show place-3.
      - 64,940
      - 65,243
      - 15,591 (56%)
+   * - place-4
+     - place-3; constant buffers removed after synthesis, tie cells beside their loads
+     - detailed placement
+     - -1.5
+     - -0.005
+     - 0.0
+     - 0
+     - not run
+     - 63,067
+     - 63,657
+     - 15,550 (56%)
    * - cts-trial-1
      - place-1
      - clock tree, global route (stopped)
