@@ -194,6 +194,13 @@ The core clock enters at the north edge. The macros' clock pins hang on the regi
 their own, so the SRAMs are clocked together with the flops that drive and read them. The registers on port paths are
 held within 30 ps of the mean clock arrival at every corner, and the port budgets count from that mean.
 
+The tree is built in three steps. The macro clock pins are taken off the net first. The tree builder then clocks the
+registers and the clock gates, with leaves of up to 24 sinks within 30 um, buffers at most 60 um apart and wire
+estimates for M5. Last, each macro gets a BUFx12f beside its pin edge, fed from the net one level above the nearest
+ungated ``core_clk`` leaf, which puts the macro near the mean register arrival. The builder balances the branches
+behind the 101 clock gates only coarsely, so the register tree carries a few delay buffers, and a gate whose registers
+are spread over the die (the sequencer's choose registers, the window entries) gives the widest spread of arrivals.
+
 Resets
 ------
 

@@ -36,18 +36,21 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 
 # Macro clock pins onto the register tree
 # Each macro gets a buffer of its own beside its clock pins, fed from the net one level above the nearest
-# ungated register leaf, so that it sees about the mean flop arrival. Hung on a leaf directly, the long
+# ungated core_clk register leaf, so that it sees about the mean flop arrival. Hung on a leaf directly, the long
 # wire to the pin made the macros the latest sinks of the tree and cost hold buffers on every macro input.
-proc gated {net} {
+
+# Clock port at the root of a tree net, or nothing for a net behind a clock gate
+proc tree_root {net} {
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
-    if {[llength [$net getBTerms]]} { return 0 }
+    set ports [$net getBTerms]
+    if {[llength $ports]} { return [[lindex $ports 0] getName] }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return 0 }
+    if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    if {[string match ICG* [[$inst getMaster] getName]]} { return "" }
     set net [[$inst findITerm A] getNet]
   }
-  return 0
+  return ""
 }
 
 set leaves {}
@@ -59,7 +62,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr flops }
   }
-  if {!$flops || [gated $net]} continue
+  if {!$flops || [tree_root $net] ne "core_clk"} continue
   lassign [[$driver getInst] getLocation] x y
   lappend leaves [list [$driver getInst] $x $y]
 }

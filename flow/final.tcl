@@ -17,7 +17,8 @@ foreach net [$block getNets] {
 }
 if {$unrouted} { error "$unrouted signal nets have no routed wire" }
 check_antennas -report_file $out/8_final_antennas.rpt
-foreach net {VDD VSS} { check_power_grid -net $net }
+# The block has no supply pins: the chip feeds it from bumps above the M9 mesh, which sign-off takes as its sources.
+foreach net {VDD VSS} { check_power_grid -net $net -dont_require_terminals }
 
 set markers 0
 if {[file exists $out/7_2_route_drc.rpt]} {

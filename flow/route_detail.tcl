@@ -3,14 +3,12 @@ source flow/load.tcl
 read_db $out/7_1_groute.odb
 set_flow_parasitics
 
-detailed_route -output_drc $out/7_2_route_drc.rpt -output_maze $out/7_2_maze.log \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+detailed_route -output_drc $out/7_2_route_drc.rpt \
   -droute_end_iter $route_iterations -save_guide_updates -verbose 1
 
 # Antennas on the real wires; see the global route stage for why this finds nothing on ASAP7 today.
 if {[repair_antennas -iterations 1]} {
-  detailed_route -output_drc $out/7_2_route_drc.rpt -output_maze $out/7_2_maze.log \
-    -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  detailed_route -output_drc $out/7_2_route_drc.rpt \
     -droute_end_iter $route_iterations -save_guide_updates -verbose 1
 }
 check_antennas -report_file $out/7_2_antennas.rpt

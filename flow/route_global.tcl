@@ -4,6 +4,10 @@ source flow/clock_report.tcl
 read_db $out/6_cts.odb
 set_flow_parasitics
 set_wire_rc -clock -layer $clock_wire_layer
+# Pins, rails and the SRAM pin edges lie on M1 to M4, so only those layers keep the placement's reserve. Above M4
+# the reserve pushed nets round the crowded east strip: in the first clock-tree trial, gated clock nets of the
+# pending window came back 250 to 430 um long for loads spread over 130 um.
+set_global_routing_layer_adjustment M5-M7 0.10
 set_flow_dont_use
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -17,5 +17,7 @@ set hold_buffer_pct 40
 set route_iterations 64
 
 # Finishing
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set physical_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L}
+# The filler placer matches each gap to the threshold voltage of its neighbours, so every flavour needs fillers.
+set fill_cells {}
+foreach vt {L R SL} { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+set physical_cells [concat $fill_cells TAPCELL_ASAP7_75t_L]

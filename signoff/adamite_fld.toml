@@ -1,13 +1,14 @@
 include = "signoff/adamite_fld.limits.toml"
 design = "design.json"
 
+# Build folder, which a run on a copy of the flow's results can override with -D build=FOLDER
 [vars]
-final = "build/adamite_fld/6_final"
+build = "build/adamite_fld"
 
 [files]
-synth = "build/adamite_fld/1_synth.v"
-odb = "$final.odb"
-gds = "$final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # Modes
 [[mode]]
