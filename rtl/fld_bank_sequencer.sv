@@ -271,27 +271,62 @@ module fld_bank_sequencer (
   logic [3:0]       same_pair_key_q;
   logic [3:0]       oldest_q;
   logic [3:0][3:0]  oldest_other_q;
-  logic             choose_clk;
+  logic [3:0]       choose_clk;
 
-  fld_clock_gate u_choose_gate (
-    .clk         (clk),
-    .enable      (state_q == STATE_CHOOSE),
-    .test_enable (scan_en),
-    .gated_clk   (choose_clk)
-  );
+  // One gate per way keeps each gated branch beside the way channel that it clocks. Way 0's
+  // gate also takes the two parity bits.
+  for (genvar w = 0; w < 4; w++) begin : g_hold
+    fld_clock_gate u_choose_gate (
+      .clk         (clk),
+      .enable      (state_q == STATE_CHOOSE),
+      .test_enable (scan_en),
+      .gated_clk   (choose_clk[w])
+    );
 
-  always_ff @(posedge choose_clk) begin
-    word_q <= read_data;
-    kept_zero_q <= kept_zero;
-    kept_modify_q <= kept_modify;
-    kept_low_q <= kept_low;
-    kept_write_q <= kept_write;
-    parity_bad_q <= parity_bad;
-    live_q <= live;
-    same_key_q <= same_key;
-    same_pair_key_q <= same_pair_key;
-    oldest_q <= oldest;
-    oldest_other_q <= oldest_other;
+    logic [63:0] held_word;
+    logic        held_kept_zero;
+    logic        held_kept_modify;
+    logic [5:0]  held_kept_low;
+    logic        held_kept_write;
+    logic        held_parity_bad;
+    logic        held_live;
+    logic        held_same_key;
+    logic        held_same_pair_key;
+    logic        held_oldest;
+    logic [3:0]  held_oldest_other;
+
+    always_ff @(posedge choose_clk[w]) begin
+      held_word <= read_data[w];
+      held_kept_zero <= kept_zero[w];
+      held_kept_modify <= kept_modify[w];
+      held_kept_low <= kept_low[w];
+      held_kept_write <= kept_write[w];
+      held_parity_bad <= parity_bad[w];
+      held_live <= live[w];
+      held_same_key <= same_key[w];
+      held_same_pair_key <= same_pair_key[w];
+      held_oldest <= oldest[w];
+      for (int x = 0; x < 4; x++)
+        held_oldest_other[x] <= oldest_other[x][w];
+    end
+
+    assign word_q[w] = held_word;
+    assign kept_zero_q[w] = held_kept_zero;
+    assign kept_modify_q[w] = held_kept_modify;
+    assign kept_low_q[w] = held_kept_low;
+    assign kept_write_q[w] = held_kept_write;
+    assign parity_bad_q[w] = held_parity_bad;
+    assign live_q[w] = held_live;
+    assign same_key_q[w] = held_same_key;
+    assign same_pair_key_q[w] = held_same_pair_key;
+    assign oldest_q[w] = held_oldest;
+
+    for (genvar x = 0; x < 4; x++) begin : g_other
+      assign oldest_other_q[x][w] = held_oldest_other[x];
+    end
+  end
+
+  always_ff @(posedge choose_clk[0]) begin
     first_parity_q <= ^new_first[63:1];
     second_parity_q <= ^new_second[63:1];
   end
