@@ -56,3 +56,9 @@ set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 set sync_inputs [get_pins {*_sync.stage1_q*/D}]
 set_max_delay 833 -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
+# The FIFO words are written on fab_clk and read on core_clk only behind the synchronized write pointer. In this
+# mode the reading registers take their scan inputs, so the words are bounded as in the functional mode and carry
+# no hold check.
+set fifo_words [get_cells {u_credit_fifo.entry_q*}]
+set_max_delay 833 -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
+set_false_path -hold -from $fifo_words -to [get_clocks core_clk]

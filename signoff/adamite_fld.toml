@@ -39,10 +39,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every functional flop for its scan twin and stitches the chains after global placement, so the RTL's scan ports are rewired"
 
+# Reserved request flags
+[[allow]]
+what = "unread_input"
+names = ["req_data[3]", "req_data[6]", "req_data[7]", "req_data[8]", "req_data[9]", "req_data[10]", "req_data[11]",
+  "req_data[12]", "req_data[13]", "req_data[14]", "req_data[15]"]
+reason = "flags bits 3 and 6 to 15 are reserved in the interface specification and ignored by the block"
+
 # Crossings
+# Synthesis merges the top bit of each Gray pointer with the equal top bit of its binary count, so that bit
+# leaves the count register.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_credit_fifo.write_gray_q", "u_credit_fifo.read_gray_q"]
+from = ["u_credit_fifo.write_gray_q", "u_credit_fifo.read_gray_q", "u_credit_fifo.write_count_q[3]",
+  "u_credit_fifo.read_count_q[3]"]
 reason = "credit FIFO pointers, Gray-coded, each through a two-flop synchronizer into the other clock"
 
 [[crossing]]

@@ -827,7 +827,76 @@
                origin, reply_way, forward_way);
     endtask
 
-    // Five sessions in one set, the way preference by direction, and pairs over a reply entry
+    // Way that an insert key takes in a full set of valid, good-parity ways: the largest age, ties to the first
+    // way from start on, never the skipped way
+    function automatic int oldest_way(int ages [4], int skip, int start);
+      int oldest;
+      oldest = -1;
+      for (int w = 0; w < 4; w++)
+        if (w != skip && ages[w] > oldest)
+          oldest = ages[w];
+      for (int n = 0; n < 4; n++)
+        if ((start + n) % 4 != skip && ages[(start + n) % 4] == oldest)
+          return (start + n) % 4;
+      return -1;
+    endfunction
+
+    // A plain session into a full set of the bank, planted with the given ages. Both keys fall in the set, so one
+    // operation writes the first key over the oldest way and the second key over the oldest of the other three.
+    task automatic victim_pair_full_set(int bank, int ages [4]);
+      session_t s;
+      logic o;
+      logic [57:0] key;
+      logic [8:0] target;
+      logic [5:0] engine;
+      logic [63:0] expected [4];
+      int pointer;
+      int first_way;
+      int second_way;
+      int h0;
+      int hw [4];
+      string what;
+
+      s = find_session(PLAIN, bank, bank, 256, 0);
+      key = direction_key(s, FORWARD, o);
+      target = key_set(key);
+      what = $sformatf("pair into full set %h with ages %0d %0d %0d %0d", target, ages[0], ages[1], ages[2], ages[3]);
+
+      wait_maintenance();
+      for (int w = 0; w < 4; w++) begin
+        expected[w] = make_word(1'b1, key[48:0] ^ (49'h1000 << w), 6'($urandom()), 1'($urandom()), 1'($urandom()),
+                                5'(ages[w]));
+        config_write(table_address(target, w), expected[w]);
+      end
+      pointer = model.way_pointer[bank];
+      first_way = oldest_way(ages, -1, pointer);
+      second_way = oldest_way(ages, first_way, first_way + 1);
+
+      send_packet(s, FORWARD, OP_LOOKUP, h0);
+      idle(30);
+      for (int w = 0; w < 4; w++)
+        config_read_send(table_address(target, w), hw[w]);
+      wait_results();
+
+      engine = result(h0).engine;
+      expected[first_way] = make_word(1'b1, key[48:0], engine, o, 1'b0, 5'd0);
+      expected[second_way] = make_word(1'b1, key[48:0], engine, !o, 1'b1, 5'd0);
+      expect_verdict(h0, 8'h0F, 8'h04, what);
+      for (int w = 0; w < 4; w++) begin
+        result_t r;
+        r = result(hw[w]);
+        expect_true({r.engine, r.datum} === expected[w],
+                    $sformatf("%s: way %0d reads %h, expected %h (pointer %0d, keys to ways %0d and %0d)", what, w,
+                              {r.engine, r.datum}, expected[w], pointer, first_way, second_way));
+        expect_true(model.table_words[target][w] === expected[w],
+                    $sformatf("%s: the model holds %h at way %0d, expected %h", what, model.table_words[target][w],
+                              w, expected[w]));
+      end
+      $display("pair into a full set: bank %0d set %h, ages %0d %0d %0d %0d, pointer %0d, keys to ways %0d and %0d",
+               bank, target, ages[0], ages[1], ages[2], ages[3], pointer, first_way, second_way);
+    endtask
+
+    // Five sessions in one set, the way preference by direction, and pairs over a reply entry and into a full set
 
     task automatic test_set_victim();
       session_t six [6];
@@ -958,6 +1027,33 @@
         sharing = find_session_sharing_set(SOURCE_NAT, bank);
         for (int w = 0; w < 4; w++)
           victim_pair_over_reply(sharing, bank, w);
+      end
+
+      // Pairs into a full set with the oldest way at each way in turn. Ages are listed from that way on, and the
+      // way after it holds the youngest (or an age tied with the oldest other way), so a wrong candidate there is
+      // taken first.
+      for (int bank = 0; bank < 2; bank++) begin
+        int orders [3][4];
+        int ages [4];
+        int pointer;
+        orders = '{'{30, 2, 11, 19}, '{30, 4, 19, 11}, '{30, 19, 11, 19}};
+        for (int x = 0; x < 4; x++)
+          for (int k = 0; k < 3; k++) begin
+            for (int n = 0; n < 4; n++)
+              ages[(x + n) % 4] = orders[k][n];
+            victim_pair_full_set(bank, ages);
+          end
+
+        // Tied oldest ways, where the way pointer picks the first key's way
+        ages = '{17, 17, 17, 17};
+        victim_pair_full_set(bank, ages);
+        wait_maintenance();
+        pointer = model.way_pointer[bank];
+        ages[pointer] = 25;
+        ages[(pointer + 1) % 4] = 3;
+        ages[(pointer + 2) % 4] = 9;
+        ages[(pointer + 3) % 4] = 25;
+        victim_pair_full_set(bank, ages);
       end
       wait_maintenance();
     endtask
