@@ -22,7 +22,9 @@ report_stage 7_1_groute_first
 report_clock_tree $out/7_1_groute_clock.rpt
 
 # Repair on global-route parasitics
-repair_design
+# Long nets get buffers whatever their estimated slew: in the first routed run a 105 um net behind one BUFx6f read
+# 480 ps of slew after extraction while the route estimate had passed it.
+repair_design -max_wire_length $max_wire_um
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/7_1_congestion_repair.rpt

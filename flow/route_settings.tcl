@@ -14,6 +14,7 @@ set hold_margin_ps 10
 set hold_buffer_pct 40
 
 # Routing
+set max_wire_um 50
 set route_iterations 64
 
 # Finishing
