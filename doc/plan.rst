@@ -225,6 +225,13 @@ The grid uses M1 and M2 rails, M5 and M6 straps and a mesh on M8 and M9, fed at 
 macro counts 5 mW and each 64x64 macro 3 mW. The static drop limit is 3% of the supply on each rail. The block is one
 flat level, so the whole limit is its own.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit 49c64ef, which is the RTL of the first layout with one choose gate per way (run
+route-2). A later change to ``rtl/`` needs a reason from a report, a review or a failing test, named in its commit,
+and passes the bench, mutants and coverage before it lands.
+
 ECO
 ---
 

@@ -165,6 +165,13 @@ runs/adamite_fld_place.png runs/adamite_fld_congestion.png &: $(FLOW_PICTURE_DAT
 	@mkdir -p runs
 	$(PYTHON_EXE) flow/pictures.py $(FLOW_PICTURE_DATA) runs/adamite_fld_place.png runs/adamite_fld_congestion.png
 
+# Picture of the final layout
+.PHONY: flow-picture
+flow-picture: runs/adamite_fld_layout.png
+runs/adamite_fld_layout.png: $(FLOW_FINAL).gds flow/layout_picture.py
+	@mkdir -p runs
+	$(PYTHON_EXE) flow/layout_picture.py $< $@
+
 # CI: through global placement, then the flow's own checks and signoff's early run on that database
 .PHONY: ci-flow
 ci-flow:

@@ -3,9 +3,11 @@ Implementation runs
 
 Every run is at 833 ps on ``core_clk``, at the SS corner with 5% OCV, 10% on the typical-only SRAM views, scan flops
 and clock gates in place. Timing before the clock tree uses ideal clocks. Overflow is from the trial global route that
-``make flow-report`` runs on the placed database. No run has reached detailed routing, so there is no DRC count yet.
-The pictures ``adamite_fld_place.png`` and ``adamite_fld_congestion.png`` are written by ``flow/pictures.py`` from the
-last run's report (``make flow-report``) and show place-4.
+``make flow-report`` runs on the placed database, and for the routed runs from their own global route. Timing of
+the routed runs is from extracted parasitics, and their DRC figure is the router's marker count (sign-off's deck
+passed both). The pictures ``adamite_fld_place.png`` and ``adamite_fld_congestion.png`` are written by
+``flow/pictures.py`` from the last run's report (``make flow-report``) and show place-4. ``adamite_fld_layout.png``
+is the routed layout of route-2 (M3 to M7), written by ``flow/layout_picture.py`` (``make flow-picture``).
 
 .. list-table::
    :header-rows: 1
@@ -87,5 +89,27 @@ last run's report (``make flow-report``) and show place-4.
      - 64,142
      - 73,445 after the tree
      - 16,328 (60%)
+   * - route-1
+     - place-4 RTL, clock tree cts-1b
+     - GDS, sign-off run
+     - -123.7
+     - -56.2
+     - -32.5 (FF); -133.7 in shift
+     - 0
+     - 0 (router)
+     - 63,067
+     - 73,009
+     - 16,593 (60%)
+   * - route-2
+     - 49c64ef, one choose gate per way
+     - GDS, sign-off run
+     - -68.0
+     - -6.66
+     - +0.6
+     - 0
+     - 0 (router)
+     - 63,628
+     - 75,339
+     - 16,984 (61%)
 
-Cells placed exclude the 4,494 tap and end cells. The design area counts standard cells and macros.
+Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count, without taps and fill. The design area counts standard cells and macros.
