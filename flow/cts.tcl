@@ -106,14 +106,14 @@ dict for {macro iterms} $pins_by_macro {
   }
   set feed [[$nearest findITerm A] getNet]
 
-  # The buffer stands halfway between the leaf and a point a little outside the pin edge, so that neither of its
-  # wires is long enough to break the clock slew limit (feeds ran up to 63 um in run route-3), and it is legalized
-  # with the repair buffers.
+  # The buffer stands three quarters of the way from the leaf to a point a little outside the pin edge. A memory's
+  # clock pin loads 25 fF, so the buffer is a BUFx24 near the pin, and the feed from the level net is the longer
+  # wire, into one buffer input. Halfway along with a BUFx12f, both wires broke the clock slew limit.
   set box [$macro getBBox]
   set step [expr {round(2.0 * $dbu)}]
   set edge_x [expr {$px < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $step : [$box xMax] + $step}]
-  set bx [expr {round(($edge_x + $leaf_x) / 2.0)}]
-  set py [expr {($py + $leaf_y) / 2.0}]
+  set bx [expr {round($leaf_x + 0.75 * ($edge_x - $leaf_x))}]
+  set py [expr {$leaf_y + 0.75 * ($py - $leaf_y)}]
   set name [string map {\\ {} . _ [ {} ] {}} [$macro getName]]
   set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$name]
   set net [odb::dbNet_create $block clknet_macro_$name]
@@ -134,6 +134,43 @@ global_connect
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints
+
+# Clock drivers over the slew limit
+# The tree builder ends each level in a net of up to 15 sinks, and some of them span 50 um. Every driver of a tree
+# net that has a pin over the target at SS takes the next larger buffer or gate, up to BUFx24 and ICGx5, with a few
+# ps under the SDC's 60 ps for the routed wires. Only those drivers change, so the skew stays as built.
+set clock_next_size {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set drivers {}
+  foreach clock {core_clk fab_clk} {
+    lassign [clock_tree_pins $clock] tree sinks
+    foreach pin [concat $tree $sinks] {
+      if {[pin_slew $pin $report_corner] <= $cts_slew_target_ps} continue
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        set inst [$block findInst [get_full_name [$driver instance]]]
+        if {$inst ne "NULL"} { dict set drivers [$inst getName] $inst }
+      }
+    }
+  }
+  set sized 0
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $clock_next_size $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $clock_next_size $master]]
+      incr sized
+    }
+  }
+  puts "Clock drivers sized up, pass $pass: $sized of [dict size $drivers] over $cts_slew_target_ps ps"
+  if {!$sized} break
+  estimate_parasitics -placement
+}
 report_stage 6_cts_tree
 
 # Setup at the slow corner and hold at the fast one, both loaded

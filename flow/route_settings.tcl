@@ -4,11 +4,12 @@
 set clock_wire_layer M5
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
-set cts_macro_buffer BUFx12f_ASAP7_75t_L
+set cts_macro_buffer BUFx24_ASAP7_75t_L
 set cts_gate_cell ICGx4_ASAP7_75t_L
 set cts_cluster_size 24
 set cts_cluster_um 30
 set cts_buffer_distance_um 40
+set cts_slew_target_ps 58
 
 # Hold repair after the tree (ps)
 set hold_margin_ps 10
