@@ -152,7 +152,7 @@ The outline is a rectangle with height to width 1.3 to 1, sized for 53% utilizat
 synthesized area up to the RTL freeze and is fixed since then: the floorplan script takes the core size from the
 settings instead of the netlist, so that a later netlist change cannot move the macros, pins or grid. The utilization
 script still reports the starting utilization of each netlist against 53%. The west edge carries the 482
-request pins, the east edge the 98 result pins, the south edge the credit interface with ``fab_clk`` and ``fab_rst_n``,
+request pins, the east edge the 97 result pins, the south edge the credit interface with ``fab_clk`` and ``fab_rst_n``,
 and the north edge ``core_clk``, ``core_rst_n`` and the scan ports.
 
 The eight pin-table macros stand in two rows, ways 0 and 1 in the north row and ways 2 and 3 in the south row. Each way
@@ -246,7 +246,9 @@ Power
 
 The grid has M1 and M2 rails under the cell rows, M5, M6 and M7 straps, and a mesh of 2 um straps on M8 and M9 that
 the chip feeds from its bumps. Each 256x64 macro counts 5 mW and each 64x64 macro 3 mW, and the static drop limit is
-3% of the supply on each rail, 21 mV at 0.7 V. The block is one flat level, so the whole limit is its own.
+3% of the supply on each rail, 21 mV at 0.7 V. The chip's own grid and package add their drop to the block's, so the 3%
+is shared between the levels, and the block is designed to take well under two thirds of it (the integration notes
+give the share).
 
 Sign-off adds those macro figures to each macro's own Liberty power at the workload, so the grid is sized for the sum.
 In run route-2 this gave the loads below, 121 mW in all at TT, or 173 mA on each rail. The macro figures rest on

@@ -68,6 +68,7 @@ repair_design
 # buffers into the way channels, where the router left violations beside them.
 set routed_setup_margin_ps 10
 set routed_hold_margin_ps 2
+set repair_room_um 3
 
 # Threshold-voltage swaps come first because they keep the footprint, so the cell stays where it is. The
 # incremental global route still reroutes its nets. Sizing then takes what the swaps leave.
@@ -80,18 +81,57 @@ if {[sta::worst_slack_cmd max] < 0} {
 }
 repair_timing -hold -hold_margin $routed_hold_margin_ps -max_buffer_percent $hold_buffer_pct
 
-# Legalize the new and resized cells alone
-set changed {}
-set locked {}
+# Pin strips keep their cell sizes
+# Twice the incremental route could not finish among the request pins after a gate there was sized up (route-5, x 4
+# to 9 um). A cell that close to the west or east pin edge whose footprint changed takes back its old cell, which
+# costs a few ps of the setup margin, and every cell there stays where it is.
+set pin_strip_um 10
+set core [$block getCoreArea]
+set strip [expr {round($pin_strip_um * [$block getDefUnits])}]
+set in_strip {}
+set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set state [cell_state $inst]
-  set new [expr {![dict exists $original_state $name]}]
-  if {$new || [dict get $original_state $name] ne $state} {
-    dict set changed $name $inst
+  if {![dict exists $original_state $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set box [$inst getBBox]
+  if {[$box xMin] >= [$core xMin] + $strip && [$box xMax] <= [$core xMax] - $strip} continue
+  dict set in_strip $name 1
+  set old_master [dict get $original_master $name]
+  if {[lindex [dict get $original_state $name] 0] ne [lindex [cell_state $inst] 0]} {
+    $inst swapMaster [[ord::get_db] findMaster $old_master]
+    incr restored
   }
-  if {[$inst getPlacementStatus] eq "PLACED" && !$new
-      && [lindex [dict get $original_state $name] 0] eq [lindex $state 0]} {
+}
+puts "Cells in the pin strips: [dict size $in_strip], sizes restored: $restored"
+
+# Legalize the new and resized cells, with room around them
+# With every other cell locked, a sized-up gate had to go 12.7 um away, among the request pins, where the router
+# could not finish (route-5). Cells within a few microns of a new or larger cell may shift too, and are rerouted.
+set room [expr {round($repair_room_um * [$block getDefUnits])}]
+set grown {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original_state $name]
+      || [lindex [dict get $original_state $name] 0] ne [lindex [cell_state $inst] 0]} {
+    set box [$inst getBBox]
+    lappend grown [list [expr {[$box xMin] - $room}] [expr {[$box yMin] - $room}] \
+      [expr {[$box xMax] + $room}] [expr {[$box yMax] + $room}]]
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $original_state [$inst getName]]} continue
+  set box [$inst getBBox]
+  set near 0
+  if {[dict exists $in_strip [$inst getName]]} { set grown_here {} } else { set grown_here $grown }
+  foreach area $grown_here {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -99,6 +139,19 @@ foreach inst [$block getInsts] {
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set changed {}
+set shifted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original_state $name]} {
+    dict set changed $name $inst
+  } elseif {[dict get $original_state $name] ne [cell_state $inst]} {
+    dict set changed $name $inst
+    if {[lindex [dict get $original_state $name] 1] ne [$inst getLocation]} { incr shifted }
+  }
+}
+puts "Cells grown or added: [llength $grown], cells shifted by legalization: $shifted"
 check_placement -verbose
 global_connect
 
