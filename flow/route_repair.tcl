@@ -62,11 +62,13 @@ foreach inst [$block getInsts] {
 # parasitics source and tears up the nets of every cell it swaps. Inside it, a resized cell keeps its extracted
 # nets, while a net that repair_design or buffering splits is judged by pin load alone until the second extraction.
 global_route -start_incremental
-repair_design
+# After the reroute of route-5 ten pins came out at up to 327 ps against the 320 ps limit, so repair_design keeps
+# 10% under it here.
+repair_design -slew_margin 10
 
-# Margins (ps). The reroute of the repaired nets uses up most of the setup margin. A hold margin of 5 ps put hold
-# buffers into the way channels, where the router left violations beside them.
-set routed_setup_margin_ps 10
+# Margins (ps). The reroute of the repaired nets and the sizes restored in the pin strips took 11.7 ps in route-5. A
+# hold margin of 5 ps put hold buffers into the way channels, where the router left violations beside them.
+set routed_setup_margin_ps 15
 set routed_hold_margin_ps 2
 set repair_room_um 3
 
