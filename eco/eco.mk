@@ -51,6 +51,7 @@ eco-check-function: eco-src
 ECO_BASE ?= build/adamite_fld
 ECO_DIR ?= build/adamite_fld_eco
 ECO_ROUTED := $(ECO_DIR)/$(notdir $(firstword $(INPUTS_8_final)))
+ECO_NETLIST := $(ECO_DIR)/7_eco_patch.v
 ECO_RTL_FILES = $(shell jq -r '.files | join(" ")' eco/design.json)
 ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_DIR=$(ECO_DIR) -o $(ECO_ROUTED)
 INPUTS_1_synth_eco := $(ECO_PATCHES) eco/design.json $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON)
@@ -60,18 +61,20 @@ INPUTS_7_eco := $(ECO_BASE)/6_final.odb $(ECO_DIR)/1_synth.v flow/eco.tcl flow/e
 .PHONY: eco-synth eco-route eco-final eco-views eco-checks eco-signoff
 
 ifneq ($(abspath $(FLOW_DIR)),$(abspath $(ECO_DIR)))
-# Patched RTL through the base synthesis script, the netlist that the equivalence proof takes
+# Patched RTL through the base synthesis script, which gives the ECO script the names of the new flops
 $(ECO_DIR)/1_synth.v: FLOW_LOGS := $(ECO_DIR)/logs
 $(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth_eco.inputs
 	$(FLOW_MAKE) eco-src
 	$(call run_stage,1_synth,SYNTH_OUT=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" RTL_INCLUDES= yosys -c flow/synth.tcl)
 
-# The patch, placed and routed, then the setup repair of the touched paths on its extracted parasitics
-$(ECO_ROUTED): FLOW_LOGS := $(ECO_DIR)/logs
-$(ECO_ROUTED): $(ECO_DIR)/7_eco.inputs
-	$(call run_stage,7_eco,FLOW_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_STAGE=$(basename $(@F)) \
+# The patch, placed and routed, then the setup repair of the touched paths on its extracted parasitics. The
+# netlist of the patch, before placement, is the one that sign-off proves the final netlist against.
+ECO_ROUTED_STAGE := $(basename $(notdir $(ECO_ROUTED)))
+$(ECO_ROUTED) $(ECO_NETLIST): FLOW_LOGS := $(ECO_DIR)/logs
+$(ECO_ROUTED) $(ECO_NETLIST) &: $(ECO_DIR)/7_eco.inputs
+	$(call run_stage,7_eco,FLOW_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_STAGE=$(ECO_ROUTED_STAGE) \
 	  $(OPENROAD_RUN) flow/eco.tcl)
-	$(call run_stage,7_eco_timing,FLOW_DIR=$(ECO_DIR) ECO_STAGE=$(basename $(@F)) $(OPENROAD_RUN) flow/eco_timing.tcl)
+	$(call run_stage,7_eco_timing,FLOW_DIR=$(ECO_DIR) ECO_STAGE=$(ECO_ROUTED_STAGE) $(OPENROAD_RUN) flow/eco_timing.tcl)
 else
 $(ECO_DIR)/5_2_place.odb:
 	@echo "$(ECO_DIR) starts from the ECO's routed database: use make eco-final or eco-views"; exit 1

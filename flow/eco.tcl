@@ -343,6 +343,11 @@ foreach flop $new_flops {
 }
 global_connect
 
+# Netlist of the patch
+# Sign-off takes this as the ECO revision's synthesized netlist and proves the final one against it. It is written
+# before the hold buffers go in, so it holds the base netlist and the patch's own gates and connections only.
+write_verilog -remove_cells $physical_cells $out/7_eco_patch.v
+
 # Legalization of the new cells alone
 proc legalize_new_cells {} {
   global block added place_pad_left place_pad_right

@@ -55,9 +55,47 @@ violation, so no repaired database, final stage, GDS or sign-off run of route-5 
    [INFO DRT-0199]   Number of violations = 36.
    Error: route_repair.tcl, 171 36 router violations left after repair
 
-On a copy of route-2 the same stage had ended clean at +1.2 ps (the stage's commit message has the figures). The
-spot lies where the west strip's request pins and their port registers are densest; the next step is to find which
-of the repaired cells sits there (most likely one of the two new slew buffers) and keep new cells out of the pin
-area, then rerun the stage, which takes about 25 minutes. The clock slew at SS is still over the SDC's 60 ps on the
-level nets of the tree, so that check is expected to fail on this layout. The fitted layer values of correlation-1
-are not in this run.
+The legalization log of that attempt showed the cause: one of the two gates that the stage sized up had to move
+12.7 um, because every other cell was locked, and it landed among the request pins::
+
+   max displacement           12.7 u
+   CHANGED _070098_   NAND3x1_ASAP7_75t_SL -> NAND3x2_ASAP7_75t_SL at 8.59 141.21 moved 12.69
+
+A second attempt let the cells within 3 um of a new or larger cell shift as well (40 shifted). The gate then stayed in
+its place near the west edge, and the reroute there stopped at 23 violations at x 4 to 6 um. A third attempt kept
+every cell within 12 um of the west and east edges untouched during the repair. That is 15,475 cells and most of the
+hash units, so the repair stopped at -23.9 ps and then failed on a buffer it could not insert before an untouchable
+load (``RSZ-3006``). The fourth attempt, now in ``flow/route_repair.tcl``, repairs freely and then gives every cell
+within 10 um of those edges whose footprint changed its old cell back (both size-ups were there), with the 3 um room
+of the second attempt for the rest. The reroute ended clean::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   cells added 2, resized 0, threshold voltage swapped 150, with new connections 15
+   nets rerouted 448, router violations left 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS after extraction
+     - routed
+     - repaired and rerouted
+   * - setup WNS, TNS
+     - -55.8 ps, -1.55 ns
+     - -1.7 ps, -0.002 ns (one endpoint)
+   * - hold at FF
+     - +3.3 ps
+     - +3.3 ps
+   * - pins over the 320 ps slew limit
+     - 13, worst 346.5 ps
+     - 10, worst 326.6 ps
+   * - router violations
+     - 0
+     - 0
+
+The restored sizes and the reroute took 11.7 ps of the 10 ps margin, and ten pins that had passed came out of the
+reroute up to 6.6 ps over the slew limit. The next base run therefore repairs with a 15 ps setup margin and a 10%
+slew margin. The finishing stage and the GDS of route-5 then ran through make, and route-5 is the first layout with
+the new grid to reach a whole sign-off run.
+
+The clock slew at SS is still over the SDC's 60 ps on the level nets of the tree (runs/cts-2.rst), so the project's
+clock-tree check is expected to fail on this layout. The fitted layer values of correlation-1 are not in this run.

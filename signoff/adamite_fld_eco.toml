@@ -7,9 +7,11 @@ design = "eco/design.json"
 build = "build/adamite_fld_eco"
 base = "build/adamite_fld"
 
-# synth is the synthesized netlist of the patched RTL that the ECO flow writes for the equivalence proof
+# synth is the base revision's netlist with the ECO's gates and connections, as flow/eco.tcl writes it before
+# placing them. The equiv check proves the final netlist against it, and the rtl check proves the final netlist
+# against the patched RTL.
 [files]
-synth = "$build/1_synth.v"
+synth = "$build/7_eco_patch.v"
 odb = "$build/6_final.odb"
 gds = "$build/6_final.gds"
 
@@ -61,8 +63,8 @@ model = ["tb/models/fakeregfile_64x64.v"]
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the base flow swaps every functional flop for its scan twin and stitches the chains after global placement, and the ECO flow adds its two flops to existing chains, so the RTL's scan ports are rewired"
+stage = "synthesis"
+reason = "the base flow swaps every functional flop for its scan twin and stitches the chains after global placement, and the ECO flow joins its two flops to existing chains before it writes the netlist of the patch, so both netlists have the chains and the RTL does not"
 
 # Reserved request flags
 [[allow]]

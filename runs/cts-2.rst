@@ -1,0 +1,102 @@
+cts-2: clock slew at SS, trials on route-5's placement
+======================================================
+
+The SDC limits every clock-tree pin to 60 ps, and route-5's tree reached 99.9 ps at SS in the estimate (route-3 read
+129.1 ps after extraction). We ran the tree alone on route-5's placed database (``5_2_place.odb``) in trial folders,
+with the placement parasitics and the M5 clock wire of the flow, and read the slew at every tree pin at SS. Each trial
+changed one thing against route-5's settings (trial A). Only trial M ran the whole clock-tree stage, with its repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - pins over 60 ps at SS
+     - worst slew at SS (ps)
+     - core_clk skew SS / FF (ps)
+   * - A
+     - route-5 settings
+     - 52
+     - 121.7
+     - 77.6 / 48.1
+   * - B
+     - ``configure_cts_characterization -max_slew``
+     - 52
+     - 121.7
+     - 77.6 / 48.1
+   * - C
+     - every driver over 45 ps sized up, six passes
+     - 31
+     - 87.1
+     - 118.8 / 77.7
+   * - D
+     - at most 6 sinks a level net (``set_max_fanout``)
+     - 137
+     - 154.0
+     - 52.8 / 44.3
+   * - E
+     - at most 10 sinks, buffers BUFx8 to BUFx16f
+     - 78
+     - 114.6
+     - 77.1 / 61.9
+   * - F
+     - D with buffers BUFx8 to BUFx16f
+     - 187
+     - 154.0
+     - 57.3 / 47.9
+   * - G
+     - F with each macro clock buffer beside its leaf
+     - 193
+     - 154.0
+     - 57.3 / 47.9
+   * - H
+     - macro clock buffer beside its leaf
+     - 55
+     - 118.6
+     - 77.6 / 47.3
+   * - I
+     - macro clock buffer BUFx24, halfway
+     - 48
+     - 121.8
+     - 77.6 / 48.0
+   * - J
+     - macro clock buffer BUFx24, three quarters of the way to the pin
+     - 52
+     - 100.4
+     - 77.6 / 47.3
+   * - K
+     - J, clock pins driven by a BUFx12f, drivers over 58 ps sized up
+     - 44
+     - 88.2
+     - 77.6 / 50.9
+   * - L
+     - J, clock pins driven by a BUFx12f, at most 10 sinks a level net
+     - 33
+     - 105.7
+     - 96.3 / 70.6
+   * - M
+     - K as committed, whole stage
+     - not counted
+     - 88.4
+     - 73.3 / 42.8
+
+Three causes show in the trials. A memory's clock pin loads 25 fF (``fakeram_256x64.lib``), so a BUFx12f halfway
+along its feed read up to 118 ps at the pin. The tree builder ends each H-tree level in a net of up to 15 sinks
+(``Stop criterion found. Max number of sinks is 15``), and the macro feeds hang on those nets too, so
+``clknet_4_15_0_core_clk_regs`` drives seven leaves across 50 um and three macro buffers. And the clock ports' SDC
+driver, a BUFx4, gave 87 ps at the input of each tree's BUFx24 root. Fewer sinks per level net (D) fixed the level nets
+but the gated subtree of a sequencer choose clock came out with one BUFx24 driving 33 buffers at 154 ps. Sizing every
+slow driver (C) made the upper branches faster and spread the arrivals to 119 ps. Trial L had the fewest pins over the limit but 96 ps of skew at SS, against the 30 ps that each port register may
+sit from the mean. The committed tree (M) takes K:
+BUFx24 macro buffers near the pins, a BUFx12f at the clock ports, and only the drivers over 58 ps sized up, three of
+them twice. Its worst pin is a macro feed at 88.4 ps, so the 60 ps limit is still not met in the estimate; the level
+nets need shorter wires, which the tree builder does not give without the skew cost of trial D.
+
+Trial M after the stage's own repairs::
+
+   worst slack max -3.3
+   worst slack min 5.6
+   core_clk ss  7891  3036  315.2  286.0  359.3  73.3  308.9  342.4  88.4  clkbuf_macro_u_pin_table_g_way0_g_bank0_u_sram_u_macro/A
+   fab_clk  ss   169   104  143.4  130.9  147.6  16.8    0.0    0.0  37.4  clkbuf_0_fab_clk/A
+
+The trial scripts were scratch copies of ``flow/cts.tcl`` and are not kept. Nothing here was routed or extracted.
