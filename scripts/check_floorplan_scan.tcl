@@ -148,7 +148,7 @@ foreach bterm [$block getBTerms] {
   if {![llength [$bterm getBPins]]} { fail "port $name is not placed" }
 }
 
-# Scan chains, traced from each scan_in through buffers to the next SI or to scan_out
+# Scan chains, traced from each scan_in through buffers and hold delay cells to the next SI or to scan_out
 proc scan_loads {net} {
   set found {}
   set nets [list $net]
@@ -163,7 +163,7 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend found $iterm
-      } elseif {[string match BUF* $master]} {
+      } elseif {[string match BUF* $master] || [string match HB* $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
