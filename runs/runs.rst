@@ -138,12 +138,12 @@ Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed
      - 16,349 (59%)
    * - route-5
      - 49c64ef; new power grid, tree buffers 40 um apart, macro clock buffers halfway along their feeds
-     - detailed route; repair stage stopped with 36 router violations
-     - -55.8
-     - -1.55
+     - GDS and a whole sign-off run (``SIGNOFF FAIL``: record; open slack, clocks, electrical), after the fourth repair attempt
+     - -1.7 (-55.8 before the repair)
+     - -0.002
      - +3.3
      - 0
-     - 0 after detailed route, 36 after the repair's reroute
-     - 64,524
-     -
+     - 0
+     - 64,514
+     - 72,006
      - 16,917 (61%)
