@@ -9,59 +9,67 @@ credits on their own 1.0 GHz clock. The block is built flat in ASAP7 with the pr
 
 ![Routed layout of adamite_fld](runs/adamite_fld_layout.png)
 
-The picture is the final layout of run route-2, drawn by `make flow-picture`: the eight pin-table macros by way and
+The picture is the final layout of run route-5, drawn by `make flow-picture`: the eight pin-table macros by way and
 bank with their pin edges (dark) facing the way channels, the issued and returned counter memories on the south edge,
 the standard-cell density in green, and the pins by edge.
 
 ## Status
 
-The design is not signed off, and no run of this session reached `signoff run` in full. The last whole sign-off run
-is still route-2 (RTL of commit 49c64ef, `SIGNOFF FAIL`, 23 checks passed). Since then synthesis keeps the RTL's state
-encoding, so the rtl check pairs every register (run on a layout of that netlist), the power grid has been redesigned
-(static IR drop 1.79% VDD and 1.74% VSS by `signoff run --only ir` on route-2's routed database with only the grid
-rebuilt, an estimate), hold repair uses delay cells, and a repair stage on extracted parasitics exists. The newest
-layout, route-5, is routed with 0 violations and reads -55.8 ps at SS after extraction; its repair stage met timing
-before rerouting but left 36 router violations at the west edge, so there is no repaired layout, GDS or sign-off run
-of it. Each open item stands in `signoff/pending` with its figure. The RTL is frozen as of commit 49c64ef
-(doc/plan.rst, RTL freeze).
+The design is not signed off. The newest whole sign-off run is on route-5 (RTL of commit 49c64ef, frozen): `signoff
+run` gave `SIGNOFF FAIL` with 25 checks passed, its record check failed only because runs/signoff.csv held route-2's
+figures, and three checks stay open with rows in `signoff/pending`:
+
+- setup at SS misses by 1.7 ps on one endpoint after the repair stage's reroute;
+- ten data pins are up to 6.6 ps over the 320 ps slew limit;
+- 22 of 8,060 clock pins are over the 60 ps clock slew limit at TT, worst 83.1 ps, and the project's clock-tree check
+  finds 67 tree pins over the SDC's 60 ps at SS (worst 106.3 ps).
+
+Equivalence, the rtl comparison, DRC, LVS, the power grid and static IR drop, the bench, coverage and mutants all pass
+on route-5, and so do the project's scan flush, reset simulation, port register skew, SLVT, utilization and floorplan
+and scan checks. The next base run carries a wider repair margin and the clock-tree changes of runs/cts-2.rst.
+
+The ECO revision's patches, bench, mutants, sign-off configuration and flow are in place (eco/, flow/eco.tcl,
+signoff/adamite_fld_eco.toml). On a copy of route-2 the ECO added 24 cells, moved none and routed clean, and its
+equivalence check proved all 8,064 registers against the netlist of the patch.
 
 | item | state |
 |---|---|
 | specification, review table, Murphi models | written; both models pass (`make model`, about four minutes) |
 | RTL | complete and frozen at 49c64ef, `IT_ENTRIES` = 64 (runs/synth-1.rst) |
 | testbench | twelve runs pass, three of them from a random start (seeds 9, 23, 11); mutants 29 of 30; coverage 100% of lines and 99.6% of branches |
-| layout | route-5 routed with 0 router violations, setup -55.8 ps after extraction; repair stage not completed |
-| `signoff run` in full | last on route-2: `SIGNOFF FAIL`, 23 passed |
-| ECO revision | patches, patched bench (passes), mutants and sign-off configuration in eco/ and signoff/; the ECO flow on the routed database is written but not yet landed, so the revision has no layout |
+| layout | route-5: GDS, 0 router violations, setup -1.7 ps at SS after extraction |
+| `signoff run` in full | route-5: `SIGNOFF FAIL`, 25 passed; open slack, clocks, electrical |
+| ECO revision | flow tried on a copy of route-2 (24 cells added, 0 moved); not yet signed off |
 
 The design is one flat level, so no flat timing across a hierarchy is needed. One mutant survives: a read enable of
 the returned-counter memory stuck at 1, which changes only which reads are made and never an output, so no test at the
-ports can catch it. The power and IR figures rest on the SRAMs' typical-only views and the specification's macro
-powers, so they are estimates.
+ports can catch it. The power and IR figures and every path through an SRAM rest on the SRAMs' typical-only views, so
+they are estimates.
 
 ## Targets
 
-Figures name the run that gave them: a bench run (`+test=NAME`) or a flow run recorded in runs/runs.rst. Timing of
-routed runs is from extracted parasitics; paths through the SRAMs rest on their typical-only views, so those figures
-are estimates. The ECO column is empty because the ECO revision has no layout yet.
+Figures name the run that gave them: a bench run (`+test=NAME`) or a flow run recorded in runs/runs.rst, here route-5
+at commit 9da46ea (RTL 49c64ef). Timing is sign-off's, from extracted parasitics with 5% OCV. The ECO column is empty
+because no ECO layout has been made from route-5 yet.
 
-| target | limit | base revision | source |
+| target | limit | base revision (route-5) | source |
 |---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C, 5% OCV | WNS -55.8 ps, TNS -1.55 ns (not met) | route-5 after detailed route, flow extraction |
-| hold | met at SS and FF | +3.3 ps at FF | route-5, flow extraction |
+| core clock | 833 ps at SS, 0.63 V, 100 C, 5% OCV | WNS -1.7 ps on 1 of 16,952 endpoints (not met, estimate) | `signoff run`, slack |
+| hold | met at SS and FF | +3.3 ps at FF (estimate) | `signoff run`, slack |
 | throughput | one result per cycle | 100% | `+test=workload` |
 | latency | fixed, at most 11 cycles | 10 cycles, spread 0 | `+test=workload` |
-| SLVT cells | at most 25% | 11.3% of 75,339 cells | route-2, `scripts/check_slvt.tcl` |
-| outline | rectangle, height to width 1.3, 53% starting utilization | core 145.584 by 190.08 um (frozen), 1.306, 53.2% at the start of this netlist | route-5, `scripts/check_utilization.tcl` |
-| west request inputs | 333 ps input delay | -50.2 ps (route-2, own STA); port register skew +32.2 ps against the plan's 30 ps (not met) | route-3, `scripts/check_port_skew.tcl` |
-| east result outputs | 417 ps output delay | met, worst slack +91.1 ps | route-2, own STA of the final layout |
-| south credit inputs | 450 ps input delay | met, worst slack +349.2 ps at SS, hold +7.7 ps at FF | route-2, own STA of the final layout |
-| signal routing layers | M1 to M7 | M2 to M7 | route-2, signoff routing check |
-| global-routing overflow | none on any layer | 0 | route-5 |
-| static IR drop | 3% per rail | VDD 1.79%, VSS 1.74% (estimate) | route-2's routed database with the new grid, `signoff run --only ir` |
-| cells | about 50,000 placed (first estimate), corrected to about 72,000 in doc/plan.rst | 71,974 placed (64,524 after synthesis) | route-3 |
-| clock slew | 60 ps on every tree pin (SDC) | 129.1 ps, 223 pins over at SS (not met) | route-3, `scripts/check_clock_tree.tcl` |
-| ECO | at most 80 cells added, 150 moved | no ECO layout yet | |
+| SLVT cells | at most 25% | 13.5% of 72,006 cells | `scripts/check_slvt.tcl` |
+| outline | rectangle, height to width 1.3, 53% starting utilization | core 145.584 by 190.08 um (frozen), 1.306, 53.2% at the start | `scripts/check_utilization.tcl` |
+| west request inputs | 333 ps input delay | met; port registers within 29.5 ps of the mean clock arrival (30 ps allowed) | `signoff run`, `scripts/check_port_skew.tcl` |
+| east result outputs | 417 ps output delay | met | `signoff run` |
+| south credit inputs | 450 ps input delay | met | `signoff run` |
+| signal routing layers | M1 to M7 | M2 to M7 | `signoff run`, routing |
+| global-routing overflow | none on any layer | 0 | flow, 7_1_groute |
+| static IR drop | 3% per rail | VDD 1.78%, VSS 1.74% (estimate) | `signoff run`, ir |
+| cells | about 50,000 placed (first estimate), corrected to about 72,000 in doc/plan.rst | 72,006 placed (64,514 after synthesis) | `scripts/check_slvt.tcl` |
+| clock slew | 60 ps at TT (sign-off), 60 ps on every tree pin at SS (SDC) | 83.1 ps at TT on 22 pins; 106.3 ps at SS on 67 tree pins (not met) | `signoff run`, `scripts/check_clock_tree.tcl` |
+| data slew | 320 ps | 326.6 ps on 10 pins (not met) | `signoff run`, electrical |
+| ECO | at most 80 cells added, 150 moved | no ECO layout from route-5 yet | |
 
 ## Using it
 
@@ -76,7 +84,7 @@ contain. Only its verdict SIGNOFF PASS counts as signed off.
 | `make flow-final` | the clock tree, global and detailed routing, extraction and the repair on extracted parasitics, finishing and the GDS |
 | `make flow-views` | the hand-off views: LEF, Liberty at SS and FF (one session each), SDC and SPEF |
 | `make final-checks` | the project's checks of the final layout: clock tree (latency, skew and slew at every tree pin) in both modes, port register skew against 30 ps, scan flush of every chain, four-state reset simulation |
-| `make signoff` | every stage to GDS and the views, the project's own checks, then `signoff run` in full; fails if any step failed (several hours) |
+| `make signoff` | both revisions: every base stage to GDS and the views, the project's own checks and `signoff run` in full, then the ECO on the base's final database with the same checks and its own `signoff run`; fails if any step failed (several hours; `SIGNOFF_FLAGS=--record` records runs/signoff.csv) |
 | `make flow-report`, `make flow-picture` | placement report, trial global route and the pictures in `runs/` |
 | `make eco-src`, `make eco-check-function` | the ECO revision's sources (eco/*.patch applied to a copy in build/eco/src), then its bench and mutants against signoff/adamite_fld_eco.toml |
 | `make model` | the Murphi models of the window and maintenance protocol (needs the Debian package rumur; not part of CI) |
