@@ -81,9 +81,10 @@ root buffer of each tree inside has the input load of a ``BUFx24``. The
 uncertainties of the table are all that the block allows for the jitter of the chip's clock at the pin. Both clocks must
 run during every reset. The tree inside is built for a slew of at most 60 ps at every tree pin at SS, which the latest
 layouts do not meet yet (see Status). The chip should balance its own tree to the block's mean register arrival rather
-than to the clock pin, because the port budgets count from that mean. In run route-2 the mean arrival was 351.5 ps on
-``core_clk`` and 166.5 ps on ``fab_clk`` at SS, and 223.1 ps and 96.4 ps at FF. The mean arrivals of the release layout
-are [figure of the release run].
+than to the clock pin, because the port budgets count from that mean. In run route-5 the mean arrival was 337.5 ps on
+``core_clk`` and 168.4 ps on ``fab_clk`` at SS, and 216.2 ps and 99.4 ps at FF, with the BUFx4 clock-pin driver of
+that run's SDC. The stronger driver now assumed makes every arrival earlier. The mean
+arrivals of the release layout are [figure of the release run].
 
 Resets
 ------
@@ -137,9 +138,9 @@ block's input paths carry the hold delay for that. An output may change as soon 
 after the edge, so a receiver clocked later than the block's mean arrival has to be checked for hold at chip level with
 the FF model.
 
-In run route-2 the east outputs met their budget with +91.1 ps and the south inputs with +349.2 ps at SS and +7.7 ps of
-hold at FF, while the west inputs missed by 50.2 ps. Sign-off measured the port register spread there at 34.3 ps from
-the mean at SS, within its own bar of 41.65 ps, and in run route-3 the project's check found 32.2 ps against its 30 ps.
+In run route-5 every port path met its budget at SS, TT and FF, the east outputs with +45.6 ps at SS. The port
+registers sat within 29.5 ps of the mean arrival at SS, 21.3 ps at TT and 19.6 ps at FF, against the 30 ps that the
+budgets allow for them.
 
 Power
 -----
@@ -158,10 +159,9 @@ configuration lists in its power table. The chip's bump array has to put a bump 
 sites. Another bump pitch or another orientation moves them and needs the power grid stage rerun with the chip's bump
 plan.
 
-Sign-off judges the static drop at TT with the workload's power. In run route-2 that was 121.2 mW, of which 86.5 mW is
-in the memories, or about 173 mA on each rail at 0.7 V. With the current grid the drop is 1.79% on VDD and 1.74% on VSS,
-from sign-off's ir check on route-2's routed database with only the grid rebuilt (Adamite-FLD plan, section Power). Both
-power and drop are estimates, as noted below.
+Sign-off judges the static drop at TT with the workload's power. In run route-5 that was 120.3 mW, most of it in the
+memories, or about 172 mA on each rail at 0.7 V. The drop was 1.78% on VDD (12.5 mV, at the returned-counter memory)
+and 1.74% on VSS (12.2 mV, at the issued-counter memory). Both power and drop are estimates, as noted below.
 
 The limit of 3% per rail holds for the whole path from the supply to the cells, and the chip's own drop to the bumps
 adds to the block's. The chip therefore has to share the 3% between its levels. This block uses about 1.8% of it (an
@@ -194,18 +194,17 @@ Physical verification
 ---------------------
 
 The kit has no sign-off decks. For DRC, sign-off runs the flow's KLayout deck and fails on any rule that stock ASAP7
-blocks do not break. On the GDS of run route-2 it found no such marker. It counted 48,696 markers in 15 rules that stock
+blocks do not break. On the GDS of run route-5 it found no such marker. It counted 55,793 markers in 15 rules that stock
 blocks break too (V2.M3.AUX.2 to V7.M8.AUX.2, spacing on M1, M4 and M5, LIG.S.4-5, V0.S.1, V1.S.4 and GATE.ACTIVE.S.4),
 which it does not judge. The deck ran on 60 of the die's 300 windows of 10 um, as sign-off does for a die of this size,
 so four fifths of the die were not checked.
 
 For LVS, sign-off holds each cell's layout to its library's and traces the GDS's metal and vias to every pin, supplies
-included, for opens, shorts, port labels and n-wells without a tap. It extracts no device. On route-2 it found no open
-among 76,039 nets, no short, and all 636 ports labelled. The memories have no layout and are checked as black boxes
+included, for opens, shorts, port labels and n-wells without a tap. It extracts no device. On route-5 it found no open
+among 72,742 nets, no short, and all 636 ports labelled. The memories have no layout and are checked as black boxes
 through their LEF pins.
 
-Not run: DRC and LVS of any layout after route-2 (route-5 has no GDS), of an ECO layout, and inside the memories, and a
-device-level LVS, for which the kit has no deck. ASAP7 has no antenna rules.
+Not run: DRC and LVS of an ECO layout, inside the memories, and a device-level LVS, for which the kit has no deck. ASAP7 has no antenna rules.
 
 Estimates
 ---------
@@ -221,9 +220,7 @@ Every port is registered, so the arcs of the block's Liberty models do not pass 
 Status
 ------
 
-The block is not signed off. The last full sign-off run is route-2 (RTL of commit 49c64ef). It gave ``SIGNOFF FAIL``
-with 23 checks passed and rtl, ir, slack, clocks and electrical failed, and the hand-off views were written from
-it. The grid and the clock tree have changed since. The newest layout, route-5, is routed without router violations
-and reads -55.8 ps of setup at SS after extraction. Its repair stage met timing before rerouting but left 36 router
-violations at the west edge, so route-5 has no GDS, views or sign-off run. Every open item is listed with its figure in
-``signoff/pending``. The verdict and figures of the release run of both revisions are [figure of the release run].
+The block is not signed off. The last full sign-off run is on route-5 (RTL of commit 49c64ef), with its hand-off
+views. It left three checks open: setup at SS misses by 1.7 ps on one endpoint, ten data pins are up to 6.6 ps over
+the 320 ps slew limit, and 22 clock pins are over 60 ps at TT (worst 83.1 ps). Every open item is listed with its
+figure in ``signoff/pending``. The verdict and figures of the release run of both revisions are [figure of the release run].
