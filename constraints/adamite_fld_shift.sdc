@@ -17,9 +17,6 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-# The clock pins take the last buffer of the chip's clock tree, which the integration notes ask to be at least a
-# BUFx12f, because the root buffer of each tree has the input load of a BUFx24.
-set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports {core_clk fab_clk}]
 set_load 5 [all_outputs]
 
 # Derates

@@ -76,14 +76,14 @@ Each crossing is bounded to one core period. In mode ``shift`` both clocks come 
 ``fab_clk``, so no chain crosses between the clocks. In run route-2 the core chains held 492 or 493 flops and the
 ``fab_clk`` chain 153.
 
-The SDC takes a 50% duty cycle and a driver no weaker than ``BUFx12f_ASAP7_75t_L`` at each clock pin, because the
-root buffer of each tree inside has the input load of a ``BUFx24``. The
+The SDC takes a 50% duty cycle and a ``BUFx4_ASAP7_75t_R`` driver at each clock pin, as the specification sets for
+every input. The
 uncertainties of the table are all that the block allows for the jitter of the chip's clock at the pin. Both clocks must
 run during every reset. The tree inside is built for a slew of at most 60 ps at every tree pin at SS, which the latest
 layouts do not meet yet (see Status). The chip should balance its own tree to the block's mean register arrival rather
 than to the clock pin, because the port budgets count from that mean. In run route-5 the mean arrival was 337.5 ps on
 ``core_clk`` and 168.4 ps on ``fab_clk`` at SS, and 216.2 ps and 99.4 ps at FF, with the BUFx4 clock-pin driver of
-that run's SDC. The stronger driver now assumed makes every arrival earlier. The mean
+that run's SDC. The mean
 arrivals of the release layout are [figure of the release run].
 
 Resets

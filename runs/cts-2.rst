@@ -100,3 +100,11 @@ Trial M after the stage's own repairs::
    fab_clk  ss   169   104  143.4  130.9  147.6  16.8    0.0    0.0  37.4  clkbuf_0_fab_clk/A
 
 The trial scripts were scratch copies of ``flow/cts.tcl`` and are not kept. Nothing here was routed or extracted.
+
+The BUFx12f clock-pin driver of trials K and M went into the SDC for run route-6, and signoff's sdc check rejected it
+there, because the specification sets a BUFx4_ASAP7_75t_R driver on every input::
+
+   fail driver/func: core_clk, fab_clk: driven by BUFx12f_ASAP7_75t_L, and the specification has BUFx4_ASAP7_75t_R
+
+It is taken out again. Its effect is at the inputs of the two root buffers (87 against 37 ps at SS in the estimate of
+trials J and K) and on the insertion delay; deeper in the tree the slew depends on the tree's own drivers.
