@@ -18,14 +18,14 @@ check-function:
 test: check-function ci-flow eco-check-function
 
 # Full sign-off of both revisions: every stage to GDS and the hand-off views, the project's own checks on the final
-# layout, then the signoff command; then the ECO on the base's final database, with the same checks. Every step runs
-# even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
+# layout, then the signoff command; then the ECO on the base's final database, with the same checks. Every step, and
+# every check within a step, runs even when an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record writes runs/signoff.csv.
 SIGNOFF_STEPS := flow-final flow-views final-checks final-flow-checks signoff-run \
   eco-views eco-checks eco-flow-checks eco-signoff-run
 SIGNOFF_FLAGS ?=
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) $$step || failed="$$failed $$step"; \
+	  $(MAKE) -k $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 

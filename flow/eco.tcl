@@ -99,6 +99,38 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Centre of the least filled 5 um bin near a point
+# Route-5's engine-select table fills the area where the control gates would go, and the router could not finish
+# the patch there, so the gates move to the nearest bin whose cells fill at most the given share of it.
+proc open_spot {point max_fill} {
+  global block
+  set bin [expr {round(5.0 * [$block getDefUnits])}]
+  set core [$block getCoreArea]
+  set used {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isBlock]} continue
+    lassign [inst_center $inst] x y
+    set key [expr {$x / $bin}],[expr {$y / $bin}]
+    dict incr used $key [expr {[$master getWidth] * [$master getHeight]}]
+  }
+  lassign $point px py
+  set best ""
+  for {set bx [expr {[$core xMin] / $bin}]} {$bx < [$core xMax] / $bin} {incr bx} {
+    for {set by [expr {[$core yMin] / $bin}]} {$by < [$core yMax] / $bin} {incr by} {
+      set area [expr {$bin * $bin}]
+      set fill [expr {[dict exists $used $bx,$by] ? [dict get $used $bx,$by] / double($area) : 0.0}]
+      if {$fill > $max_fill || $fill < 0.2} continue
+      set cx [expr {$bx * $bin + $bin / 2}]
+      set cy [expr {$by * $bin + $bin / 2}]
+      set gap [expr {abs($cx - $px) + abs($cy - $py)}]
+      if {$best eq "" || $gap < [lindex $best 2]} { set best [list $cx $cy $gap] }
+    }
+  }
+  if {$best eq ""} { error "no bin near ($px, $py) is filled to at most $max_fill" }
+  return [lrange $best 0 1]
+}
+
 proc put_near {inst point} {
   lassign $point x y
   $inst setLocation $x $y
@@ -114,6 +146,22 @@ proc scan_pin {iterm} {
     if {[$load isInputSignal] && ![scan_pin $load]} { return 0 }
   }
   return 1
+}
+
+# SI pins reached from a buffer input through buffers alone
+proc scan_pins_behind {iterm} {
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return {} }
+  set found {}
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$load isInputSignal]} continue
+    if {[[$load getMTerm] getName] eq "SI"} {
+      lappend found $load
+    } else {
+      lappend found {*}[scan_pins_behind $load]
+    }
+  }
+  return $found
 }
 
 # Timing of the paths that the patch touches, at the slow corner for setup and the fast one for hold (ps)
@@ -152,7 +200,11 @@ foreach way {0 1 2 3} {
   set match_n [register_n $scope.match]
   set loads {}
   foreach iterm [$match_n getITerms] {
-    if {[$iterm isInputSignal] && ![scan_pin $iterm]} { lappend loads $iterm }
+    if {![$iterm isInputSignal] || [scan_pin $iterm]} continue
+    # A buffer that feeds the hit logic and the next flop's SI (route-5, way 1) moves to the gated hit, and the SI
+    # pins behind it join the register directly, so the chain keeps the register's own value.
+    foreach si [scan_pins_behind $iterm] { $si connect $match_n }
+    lappend loads $iterm
   }
   if {![llength $loads]} { error "$scope.match drives no hit logic" }
   set place [centroid [lmap iterm $loads {$iterm getInst}]]
@@ -179,6 +231,7 @@ set opcode0_n [register_n p5_opcode0_q]
 set write_data_n [register_n "p5_config_data_q\[0\]"]
 set reset_n [register_n u_reset_ctrl.core_reset_q]
 set datum [register "p6_datum_q\[0\]"]
+set eco_max_fill 0.5
 set control_place [centroid [list $datum [register p5_opcode0_q] [register "p5_config_data_q\[0\]"] \
   [register "p5_config_address_q\[0\]"] [register "p5_config_address_q\[1\]"]]]
 
@@ -226,6 +279,7 @@ set control_read [add_net eco_control_read_net]
 [$datum findITerm D] connect $datum_next
 lappend control_cells [add_cell eco_control_read AND3x1_ASAP7_75t_R [list A $select B $opcode0_n C $control \
   Y $control_read]]
+set control_place [open_spot $control_place $eco_max_fill]
 foreach inst $control_cells { put_near $inst $control_place }
 set datum_or [add_cell eco_read_data_0 OR2x2_ASAP7_75t_SL [list A $datum_old B $control_read Y $datum_next]]
 put_near $datum_or [centroid [list $datum [[$datum_old getFirstOutput] getInst]]]
@@ -350,7 +404,7 @@ write_verilog -remove_cells $physical_cells $out/7_eco_patch.v
 
 # Legalization of the new cells alone
 proc legalize_new_cells {} {
-  global block added place_pad_left place_pad_right
+  global block added place_pad_left place_pad_right eco_pad_sites
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
@@ -358,10 +412,15 @@ proc legalize_new_cells {} {
       lappend locked $inst
     }
   }
+  # Twelve control gates legalized side by side left route-5's patch with 373 router violations around them, so each
+  # new cell keeps two free sites on either side for its pin access.
   set_placement_padding -global -left $place_pad_left -right $place_pad_right
+  set_placement_padding -instances [lmap inst $added {get_cells [string map {\\ {}} [$inst getName]]}] \
+    -left $eco_pad_sites -right $eco_pad_sites
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
+set eco_pad_sites 2
 legalize_new_cells
 
 # Touched paths: through every net with a pin on a new cell, since a new load slows the old paths on that net
@@ -453,65 +512,73 @@ global_connect
 global_route -end_incremental -congestion_report_file $out/7_eco_congestion.rpt
 add_to_report puts "nets rerouted [dict size $rerouted]"
 
-# The detailed router works on every net that has guides. Nets away from the patch lose theirs, so that their
-# wires stay exactly as they are. Nets that pass within a few microns of a changed net keep the guides of the
-# base run, because the router moves some of them aside for the new wires and, without guides, cannot route
-# them again: route-2 was left with 221 markers on such nets when every untouched net had lost its guides.
-set guide_margin_um 5
-set bucket [expr {round($guide_margin_um * $dbu)}]
-set near {}
-foreach net [dict values $rerouted] {
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set x [expr {[$box xMin] / $bucket - 1}]} {$x <= [$box xMax] / $bucket + 1} {incr x} {
-      for {set y [expr {[$box yMin] / $bucket - 1}]} {$y <= [$box yMax] / $bucket + 1} {incr y} {
-        dict set near $x,$y 1
-      }
-    }
-  }
-}
-set kept 0
+# The detailed router works on every net that has guides, and lays new wires along them on top of any wires the
+# net still has. So only the nets that lost their wires keep guides. Keeping the base guides on the routed nets near
+# the patch as well left route-5's ECO with 373 markers on the engine-select nets beside it.
 foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL"} continue
-  set keep 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set x [expr {[$box xMin] / $bucket}]} {!$keep && $x <= [$box xMax] / $bucket} {incr x} {
-      for {set y [expr {[$box yMin] / $bucket}]} {!$keep && $y <= [$box yMax] / $bucket} {incr y} {
-        if {[dict exists $near $x,$y]} { set keep 1 }
-      }
-    }
-    if {$keep} break
-  }
-  if {$keep} { incr kept } else { $net clearGuides }
+  if {[$net getWire] ne "NULL"} { $net clearGuides }
 }
-add_to_report puts "guides kept on $kept routed nets near the changed ones"
 
-# On a routed block the router can stop with DRT-1231 on a pin of a net that was not touched. The wires of
-# that net are then removed as well and the route is run again.
+# Detailed route in rounds
+# In route-5 the router brought the patch down to a dozen markers within five iterations and then, in the later
+# ones, tore up more around them than it mended (up to 373 markers). So each round stops after a few iterations,
+# and the nets that still carry markers lose their wires and are routed again, globally and then in detail, in the
+# next round. A pin that the router finds no access to (DRT-1231) is handled the same way.
 # The finishing stage reads the marker count from the stage whose database the ECO stands in for.
 set stage $::env(ECO_STAGE)
-proc route_changes {} {
-  global out stage route_iterations
-  detailed_route -output_drc $out/${stage}_drc.rpt -droute_end_iter $route_iterations -verbose 1
-}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $out/7_eco_route.log route_changes} message]} break
-  set log [open $out/7_eco_route.log]
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $log]]
-  close $log
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} { error $message }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 on $pin, which has no net" }
-    set net [$iterm getNet]
-    puts "DRT-1231 on $pin: wires of [$net getName] removed"
+set eco_route_rounds 5
+set eco_round_iterations 8
+proc reroute_nets {names} {
+  global block out
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
+  global_route -end_incremental -congestion_report_file $out/7_eco_congestion.rpt
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { $net clearGuides }
+  }
+}
+for {set round 1} {1} {incr round} {
+  set failed [catch {tee -file $out/7_eco_route.log [list detailed_route -output_drc $out/${stage}_drc.rpt \
+    -droute_end_iter $eco_round_iterations -verbose 1]} message]
+  if {$failed} {
+    set log [open $out/7_eco_route.log]
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {$message ne "DRT-1231" || ![llength $pins] || $round == $eco_route_rounds} { error $message }
+    set names {}
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 on $pin, which has no net" }
+      lappend names [[$iterm getNet] getName]
+    }
+    puts "DRT-1231 in round $round: [join $names] routed again"
+    reroute_nets $names
+    continue
+  }
+  set drc [open $out/${stage}_drc.rpt]
+  set text [read $drc]
+  close $drc
+  set markers [regexp -all -line {^\s*violation type:} $text]
+  add_to_report puts "route round $round: $markers markers"
+  if {!$markers || $round == $eco_route_rounds} break
+  set names {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} $text] { dict set names $name 1 }
+  reroute_nets [dict keys $names]
 }
 
 # Antennas on the new wires; see the global route stage for why this finds nothing on ASAP7 today.
-if {[repair_antennas -iterations 1]} { route_changes }
+if {[repair_antennas -iterations 1]} {
+  detailed_route -output_drc $out/${stage}_drc.rpt -droute_end_iter $eco_round_iterations -verbose 1
+}
 check_antennas -report_file $out/7_eco_antennas.rpt
 
 set markers 0
