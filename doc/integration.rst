@@ -81,10 +81,9 @@ every input. The
 uncertainties of the table are all that the block allows for the jitter of the chip's clock at the pin. Both clocks must
 run during every reset. The tree inside is built for a slew of at most 60 ps at every tree pin at SS, which the latest
 layouts do not meet yet (see Status). The chip should balance its own tree to the block's mean register arrival rather
-than to the clock pin, because the port budgets count from that mean. In run route-5 the mean arrival was 337.5 ps on
-``core_clk`` and 168.4 ps on ``fab_clk`` at SS, and 216.2 ps and 99.4 ps at FF, with the BUFx4 clock-pin driver of
-that run's SDC. The mean
-arrivals of the release layout are [figure of the release run].
+than to the clock pin, because the port budgets count from that mean. In the release layout (run route-6) the mean
+arrival is 340.9 ps on ``core_clk`` and 172.8 ps on ``fab_clk`` at SS, 261.9 ps and 126.6 ps at TT, and 218.4 ps and
+101.7 ps at FF.
 
 Resets
 ------
@@ -138,8 +137,8 @@ block's input paths carry the hold delay for that. An output may change as soon 
 after the edge, so a receiver clocked later than the block's mean arrival has to be checked for hold at chip level with
 the FF model.
 
-In run route-5 every port path met its budget at SS, TT and FF, the east outputs with +45.6 ps at SS. The port
-registers sat within 29.5 ps of the mean arrival at SS, 21.3 ps at TT and 19.6 ps at FF, against the 30 ps that the
+In run route-6 every port path meets its budget at SS, TT and FF, the east outputs with +50.7 ps at SS. The port
+registers sit within 23.5 ps of the mean arrival at SS, 20.2 ps at TT and 18.6 ps at FF, against the 30 ps that the
 budgets allow for them.
 
 Power
@@ -159,14 +158,13 @@ configuration lists in its power table. The chip's bump array has to put a bump 
 sites. Another bump pitch or another orientation moves them and needs the power grid stage rerun with the chip's bump
 plan.
 
-Sign-off judges the static drop at TT with the workload's power. In run route-5 that was 120.3 mW, most of it in the
-memories, or about 172 mA on each rail at 0.7 V. The drop was 1.78% on VDD (12.5 mV, at the returned-counter memory)
+Sign-off judges the static drop at TT with the workload's power. In run route-6 that is 120.4 mW, most of it in the
+memories, or about 172 mA on each rail at 0.7 V. The drop is 1.78% on VDD (12.5 mV, at the returned-counter memory)
 and 1.74% on VSS (12.2 mV, at the issued-counter memory). Both power and drop are estimates, as noted below.
 
 The limit of 3% per rail holds for the whole path from the supply to the cells, and the chip's own drop to the bumps
 adds to the block's. The chip therefore has to share the 3% between its levels. This block uses about 1.8% of it (an
-estimate), which leaves about 1.2% (8.5 mV at 0.7 V) on each rail for the chip's grid, bumps and package. The drop of
-the release layout is [figure of the release run].
+estimate), which leaves about 1.2% (8.5 mV at 0.7 V) on each rail for the chip's grid, bumps and package.
 
 ECO revision
 ------------
@@ -187,24 +185,24 @@ the full rule in sections Lookup and Configuration space. Software can tell the 
 
 The ECO script may add at most 80 cells and move at most 150. It keeps the clock tree, memories, pins and outline, and
 its two new flops join existing ungated ``core_clk`` leaves and two existing scan chains. Those two chains are one flop
-longer than in the base, so scan patterns are made for each revision. A trial on a copy of route-2's database added 24
-cells and moved none. The ECO has not yet been run on a closed base layout.
+longer than in the base, so scan patterns are made for each revision. On route-6 the
+script adds 29 cells and moves none, but its detailed route does not yet finish (runs/eco-1.rst).
 
 Physical verification
 ---------------------
 
 The kit has no sign-off decks. For DRC, sign-off runs the flow's KLayout deck and fails on any rule that stock ASAP7
-blocks do not break. On the GDS of run route-5 it found no such marker. It counted 55,793 markers in 15 rules that stock
+blocks do not break. On the GDS of run route-6 it found no such marker. It counted 55,913 markers in 15 rules that stock
 blocks break too (V2.M3.AUX.2 to V7.M8.AUX.2, spacing on M1, M4 and M5, LIG.S.4-5, V0.S.1, V1.S.4 and GATE.ACTIVE.S.4),
 which it does not judge. The deck ran on 60 of the die's 300 windows of 10 um, as sign-off does for a die of this size,
 so four fifths of the die were not checked.
 
 For LVS, sign-off holds each cell's layout to its library's and traces the GDS's metal and vias to every pin, supplies
-included, for opens, shorts, port labels and n-wells without a tap. It extracts no device. On route-5 it found no open
-among 72,742 nets, no short, and all 636 ports labelled. The memories have no layout and are checked as black boxes
+included, for opens, shorts, port labels and n-wells without a tap. It extracts no device. On route-6 it found no open
+among 72,721 nets, no short, and all 636 ports labelled. The memories have no layout and are checked as black boxes
 through their LEF pins.
 
-Not run: DRC and LVS of an ECO layout, inside the memories, and a device-level LVS, for which the kit has no deck. ASAP7 has no antenna rules.
+Not run: DRC and LVS of an ECO layout (there is none yet), inside the memories, and a device-level LVS, for which the kit has no deck. ASAP7 has no antenna rules.
 
 Estimates
 ---------
@@ -220,7 +218,9 @@ Every port is registered, so the arcs of the block's Liberty models do not pass 
 Status
 ------
 
-The block is not signed off. The last full sign-off run is on route-5 (RTL of commit 49c64ef), with its hand-off
-views. It left three checks open: setup at SS misses by 1.7 ps on one endpoint, ten data pins are up to 6.6 ps over
-the 320 ps slew limit, and 22 clock pins are over 60 ps at TT (worst 83.1 ps). Every open item is listed with its
-figure in ``signoff/pending``. The verdict and figures of the release run of both revisions are [figure of the release run].
+The block is not signed off. Release 1.0 is route-6, built by make from an empty build folder, with ``signoff run``
+repeated at commit 4d6e9f7 after the clock-pin driver of the SDC went back to the specification's BUFx4: ``SIGNOFF
+OPEN``, 27 checks passed. The open item is the clock slew, 16 of 8,060 clock pins over 60 ps at TT (worst 77.8 ps).
+Setup (+13.2 ps at SS) and hold (+2.9 ps at FF) are met, both estimates. The ECO revision has no layout yet, because
+the ECO's detailed route stops at 14 markers at the new cells, so only its sources, bench and mutants can be handed
+over. Every open item is listed with its figure in ``signoff/pending``.

@@ -204,20 +204,23 @@ The core clock enters at the north edge. The macros' clock pins hang on the regi
 their own, so the SRAMs are clocked together with the flops that drive and read them. The registers on port paths are
 held within 30 ps of the mean clock arrival at every corner, and the port budgets count from that mean.
 
-The tree is built in three steps. The clock gates are sized up to ICGx4 and the macro clock pins are taken off the
+The tree is built in four steps. The clock gates are sized up to ICGx4 and the macro clock pins are taken off the
 net first. The tree builder then clocks the registers and the clock gates, with leaves of up to 24 sinks within 30 um,
-buffers at most 40 um apart and wire estimates for M5. Last, each macro gets a BUFx12f halfway between its pin edge
-and the net one level above the nearest ungated ``core_clk`` leaf, which feeds it and puts the macro near the mean
-register arrival. The builder balances the branches behind the clock gates only coarsely, so the register tree carries
-a few delay buffers, and a gate whose registers are spread over the die (the sequencer's choose registers, the window
-entries) gives the widest spread of arrivals.
+buffers at most 40 um apart and wire estimates for M5. Then each macro gets a BUFx24, fed from the net one level above
+the nearest ungated ``core_clk`` leaf, which puts the macro near the mean register arrival, and placed three quarters
+of the way from that leaf to the macro's pin edge, because a macro clock pin loads 25 fF. Last, every tree driver with
+a pin over 58 ps at SS takes the next larger buffer or gate. The builder balances the branches behind the clock gates
+only coarsely, so the register tree carries a few delay buffers, and a gate whose registers are spread over the die
+(the sequencer's choose registers, the window entries) gives the widest spread of arrivals.
 
 The SDC limits the slew on every clock pin of both trees to 60 ps, the sign-off figure, and the tree is built to meet
 it at SS. With the larger gates alone (run route-3) 223 tree pins were still over 60 ps at SS after extraction, up to
 129 ps, on the feeds of the macro buffers, the branches of the window's entry gates and some level nets, because the
 wire alone was too long. Repeaters added after the tree cleared the estimate but doubled the skew (route-4, stopped at
-the tree), so the builder now places its buffers at most 40 um apart and the macro buffers stand halfway along their
-feeds. The clock-tree check reads the slew at every pin of both trees at SS and FF in both modes and fails where one
+the tree), so the builder now places its buffers at most 40 um apart. The stronger macro buffers and the driver sizing (runs/cts-2.rst) took the estimate from 99.9 to 88.4 ps, and
+the release layout (route-6) still has 51 tree pins over 60 ps at SS after extraction, up to 105.6 ps, and 16 clock
+pins over 60 ps at TT. The rest sits in the level nets, which the builder ends with up to 15 sinks over as much as
+50 um. The clock-tree check reads the slew at every pin of both trees at SS and FF in both modes and fails where one
 is over.
 
 Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform otherwise bars. One delay cell

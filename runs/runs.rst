@@ -7,7 +7,7 @@ and clock gates in place. Timing before the clock tree uses ideal clocks. Overfl
 the routed runs is from extracted parasitics, and their DRC figure is the router's marker count (sign-off's deck
 passed both). The pictures ``adamite_fld_place.png`` and ``adamite_fld_congestion.png`` are written by
 ``flow/pictures.py`` from the last run's report (``make flow-report``) and show place-4. ``adamite_fld_layout.png``
-is the final layout of route-2 (macros by way and bank, way channels, cell density and pins by edge), written by
+is the final layout of route-5 (macros by way and bank, way channels, cell density and pins by edge), written by
 ``flow/layout_dump.tcl`` and ``flow/layout_picture.py`` (``make flow-picture``).
 
 .. list-table::
@@ -147,3 +147,25 @@ Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed
      - 64,514
      - 72,006
      - 16,917 (61%)
+   * - route-6
+     - 49c64ef; commit cceceba from an empty build folder (make signoff); tree driver sizing, BUFx24 memory clock buffers, repair margins 15 ps and 10% slew
+     - GDS, views, whole sign-off run (``SIGNOFF OPEN`` at 4d6e9f7: clocks)
+     - +13.2 (-55.2 before the repair)
+     - 0.0
+     - +2.9
+     - 0
+     - 0
+     - 64,514
+     - 71,985
+     - 16,917 (61%)
+   * - eco-1
+     - ECO patch on route-5 and route-6
+     - ECO detailed route, stopped at 14 markers
+     -
+     -
+     -
+     -
+     - 14
+     -
+     - 29 cells added, 0 moved
+     - 

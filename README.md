@@ -9,67 +9,69 @@ credits on their own 1.0 GHz clock. The block is built flat in ASAP7 with the pr
 
 ![Routed layout of adamite_fld](runs/adamite_fld_layout.png)
 
-The picture is the final layout of run route-5, drawn by `make flow-picture`: the eight pin-table macros by way and
-bank with their pin edges (dark) facing the way channels, the issued and returned counter memories on the south edge,
-the standard-cell density in green, and the pins by edge.
+The picture is the final layout of run route-5, drawn by `make flow-picture` (route-6 has the same floorplan): the
+eight pin-table macros by way and bank with their pin edges (dark) facing the way channels, the issued and returned
+counter memories on the south edge, the standard-cell density in green, and the pins by edge.
 
 ## Status
 
-The design is not signed off. The newest whole sign-off run is on route-5 (RTL of commit 49c64ef, frozen): `signoff
-run` gave `SIGNOFF FAIL` with 25 checks passed, its record check failed only because runs/signoff.csv held route-2's
-figures, and three checks stay open with rows in `signoff/pending`:
+The design is not signed off. Release 1.0 goes out from the best routed database, route-6, with these items open:
 
-- setup at SS misses by 1.7 ps on one endpoint after the repair stage's reroute;
-- ten data pins are up to 6.6 ps over the 320 ps slew limit;
-- 22 of 8,060 clock pins are over the 60 ps clock slew limit at TT, worst 83.1 ps, and the project's clock-tree check
-  finds 67 tree pins over the SDC's 60 ps at SS (worst 106.3 ps).
+- Clock slew. 16 of 8,060 clock pins are over sign-off's 60 ps at TT (worst 77.8 ps), and the project's clock-tree
+  check finds 51 tree pins over the SDC's 60 ps at SS (worst 105.6 ps). The tree's level nets of up to 15 sinks span up
+  to 50 um, and three attempts (runs/cts-2.rst) reduced but did not remove the excess.
+- ECO revision. The patch, its bench and mutants, its sign-off configuration and the ECO script are in place, but on
+  route-6 the ECO's detailed route stops at 14 markers at the new cells (runs/eco-1.rst), so the ECO revision has no
+  layout, views or sign-off run.
 
-Equivalence, the rtl comparison, DRC, LVS, the power grid and static IR drop, the bench, coverage and mutants all pass
-on route-5, and so do the project's scan flush, reset simulation, port register skew, SLVT, utilization and floorplan
-and scan checks. The next base run carries a wider repair margin and the clock-tree changes of runs/cts-2.rst.
-
-The ECO revision's patches, bench, mutants, sign-off configuration and flow are in place (eco/, flow/eco.tcl,
-signoff/adamite_fld_eco.toml). On a copy of route-2 the ECO added 24 cells, moved none and routed clean, and its
-equivalence check proved all 8,064 registers against the netlist of the patch.
+Route-6 was built by `make signoff` from a clean checkout with an empty build folder (commit cceceba). Its SDC then
+drove the clock pins with a BUFx12f, which signoff's sdc check rejected, so the driver went back to the
+specification's BUFx4 and `signoff run --record` was repeated on route-6's layout at commit 4d6e9f7: `SIGNOFF OPEN`,
+27 checks passed, clocks open. runs/signoff.csv holds that run's figures. Every other check passes, among them setup
+and hold at every corner and mode, equivalence, the rtl comparison, crossings, DRC, LVS, the power grid and static IR
+drop, the bench, coverage and mutants; so do the project's scan flush of all 17 chains, four-state reset simulation,
+port register skew, SLVT share, utilization and floorplan and scan checks. Each open item stands in `signoff/pending`
+with its figure. Because the layout was built before the SDC fix, route-6 is not one clean run of the release commit.
 
 | item | state |
 |---|---|
 | specification, review table, Murphi models | written; both models pass (`make model`, about four minutes) |
 | RTL | complete and frozen at 49c64ef, `IT_ENTRIES` = 64 (runs/synth-1.rst) |
 | testbench | twelve runs pass, three of them from a random start (seeds 9, 23, 11); mutants 29 of 30; coverage 100% of lines and 99.6% of branches |
-| layout | route-5: GDS, 0 router violations, setup -1.7 ps at SS after extraction |
-| `signoff run` in full | route-5: `SIGNOFF FAIL`, 25 passed; open slack, clocks, electrical |
-| ECO revision | flow tried on a copy of route-2 (24 cells added, 0 moved); not yet signed off |
+| layout | route-6: GDS and views, 0 router violations, setup +13.2 ps and hold +2.9 ps after extraction |
+| `signoff run` in full | route-6 at 4d6e9f7: `SIGNOFF OPEN`, 27 passed; clock-pin slew open |
+| ECO revision | patched bench and mutants pass; no layout (detailed route stops at 14 markers) |
 
-The design is one flat level, so no flat timing across a hierarchy is needed. One mutant survives: a read enable of
-the returned-counter memory stuck at 1, which changes only which reads are made and never an output, so no test at the
-ports can catch it. The power and IR figures and every path through an SRAM rest on the SRAMs' typical-only views, so
-they are estimates.
+The design is one flat level, so no flat timing across a hierarchy is needed. One mutant survives in every draw: a
+read enable of the returned-counter memory stuck at 1, which changes only which reads are made and never an output,
+so no test at the ports can catch it. In the ECO draw a second one, a `cancel` term of the bank sequencer stuck at 1,
+is reported as a survivor when signoff's own proof of it times out; a separate Yosys proof of the sequencer shows it
+changes no output or register. The power and IR figures and every path through an SRAM rest on the SRAMs'
+typical-only views, so they are estimates.
 
 ## Targets
 
-Figures name the run that gave them: a bench run (`+test=NAME`) or a flow run recorded in runs/runs.rst, here route-5
-at commit 9da46ea (RTL 49c64ef). Timing is sign-off's, from extracted parasitics with 5% OCV. The ECO column is empty
-because no ECO layout has been made from route-5 yet.
+Figures are from route-6 with `signoff run` at commit 4d6e9f7 (RTL 49c64ef), or from a bench run (`+test=NAME`).
+Timing is sign-off's, from extracted parasitics with 5% OCV. The ECO revision has no layout, so it has no column.
 
-| target | limit | base revision (route-5) | source |
+| target | limit | base revision (route-6) | source |
 |---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C, 5% OCV | WNS -1.7 ps on 1 of 16,952 endpoints (not met, estimate) | `signoff run`, slack |
-| hold | met at SS and FF | +3.3 ps at FF (estimate) | `signoff run`, slack |
+| core clock | 833 ps at SS, 0.63 V, 100 C, 5% OCV | met, WNS +13.2 ps (estimate) | `signoff run`, slack |
+| hold | met at SS and FF | met, +2.9 ps at FF (estimate) | `signoff run`, slack |
 | throughput | one result per cycle | 100% | `+test=workload` |
 | latency | fixed, at most 11 cycles | 10 cycles, spread 0 | `+test=workload` |
-| SLVT cells | at most 25% | 13.5% of 72,006 cells | `scripts/check_slvt.tcl` |
+| SLVT cells | at most 25% | 13.5% of 71,985 cells | `scripts/check_slvt.tcl` |
 | outline | rectangle, height to width 1.3, 53% starting utilization | core 145.584 by 190.08 um (frozen), 1.306, 53.2% at the start | `scripts/check_utilization.tcl` |
-| west request inputs | 333 ps input delay | met; port registers within 29.5 ps of the mean clock arrival (30 ps allowed) | `signoff run`, `scripts/check_port_skew.tcl` |
+| west request inputs | 333 ps input delay | met; port registers within 23.6 ps of the mean clock arrival (30 ps allowed) | `signoff run`, `scripts/check_port_skew.tcl` |
 | east result outputs | 417 ps output delay | met | `signoff run` |
 | south credit inputs | 450 ps input delay | met | `signoff run` |
 | signal routing layers | M1 to M7 | M2 to M7 | `signoff run`, routing |
 | global-routing overflow | none on any layer | 0 | flow, 7_1_groute |
 | static IR drop | 3% per rail | VDD 1.78%, VSS 1.74% (estimate) | `signoff run`, ir |
-| cells | about 50,000 placed (first estimate), corrected to about 72,000 in doc/plan.rst | 72,006 placed (64,514 after synthesis) | `scripts/check_slvt.tcl` |
-| clock slew | 60 ps at TT (sign-off), 60 ps on every tree pin at SS (SDC) | 83.1 ps at TT on 22 pins; 106.3 ps at SS on 67 tree pins (not met) | `signoff run`, `scripts/check_clock_tree.tcl` |
-| data slew | 320 ps | 326.6 ps on 10 pins (not met) | `signoff run`, electrical |
-| ECO | at most 80 cells added, 150 moved | no ECO layout from route-5 yet | |
+| cells | about 50,000 placed (first estimate), corrected to about 72,000 in doc/plan.rst | 71,985 placed (64,514 after synthesis) | `scripts/check_slvt.tcl` |
+| clock slew | 60 ps at TT (sign-off), 60 ps on every tree pin at SS (SDC) | 77.8 ps at TT on 16 pins; 105.6 ps at SS on 51 tree pins (not met) | `signoff run`, `scripts/check_clock_tree.tcl` |
+| data slew | 320 ps | met | `signoff run`, electrical |
+| ECO | at most 80 cells added, 150 moved | 29 added, 0 moved in the last attempt, not routed (not met) | runs/eco-1.rst |
 
 ## Using it
 
