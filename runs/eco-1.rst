@@ -2,10 +2,10 @@ eco-1: the ECO on route-5 and route-6
 =====================================
 
 The ECO script (flow/eco.tcl) had been tried only on a copy of route-2, where it added 24 cells, moved none and routed
-clean. On the new bases it was run through ``make eco-views``: five times on route-5's final database and twice on route-6's:
-the release run's own ECO step, which still had the first script and stopped on the scan chains like attempt 1,
-and once by hand with the last script (make eco-views in the release checkout). None of the runs reached a routed
-ECO layout.
+clean. On the new bases it ran through ``make eco-views`` five times on route-5's final database and three times on
+route-6's: once as the release run's own ECO step, which still had the first script and stopped on the scan chains
+like attempt 1, and twice by hand in the release checkout (attempts 6 and 7). None of the runs reached a routed ECO
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,12 @@ ECO layout.
      - detailed route in rounds of eight iterations, the nets under markers routed again after each round
      - 29 cells added, 0 moved; 14 markers after rounds 1, 2 and 3 (stopped)
 
-The markers of the last attempt are M2 shorts and end-of-line keep-outs at the new cells, for example::
+   * - route-6, 7
+     - the way gates go to open spots as well, three free sites beside every new cell
+     - 26 cells added, 0 moved; 12 markers after the first round (stopped), at the control flop and in the channel of
+       ways 2 and 3
+
+The markers of the sixth attempt are M2 shorts and end-of-line keep-outs at the new cells, for example::
 
    violation type: Short
        srcs: net:net10081 inst:u_maint.match_direction_q$_SDFFE_PP0P_
