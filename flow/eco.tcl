@@ -101,7 +101,8 @@ proc distance {a b} {
 
 # Centre of the least filled 5 um bin near a point
 # Route-5's engine-select table fills the area where the control gates would go, and the router could not finish
-# the patch there, so the gates move to the nearest bin whose cells fill at most the given share of it.
+# the patch there or in the way channels, so the gates move to the nearest bin whose cells fill at most the given
+# share of it.
 proc open_spot {point max_fill} {
   global block
   set bin [expr {round(5.0 * [$block getDefUnits])}]
@@ -195,6 +196,7 @@ add_to_report puts "before: setup [worst_slack max -from $match_pins] ps, hold [
 # in route-2, so each way gets its own SLVT XOR.
 set copy_net [add_net eco_match_direction_copy_net]
 set way_gates {}
+set eco_max_fill 0.5
 foreach way {0 1 2 3} {
   set scope "u_pin_table.g_way\[$way\].u_match"
   set match_n [register_n $scope.match]
@@ -207,7 +209,7 @@ foreach way {0 1 2 3} {
     lappend loads $iterm
   }
   if {![llength $loads]} { error "$scope.match drives no hit logic" }
-  set place [centroid [lmap iterm $loads {$iterm getInst}]]
+  set place [open_spot [centroid [lmap iterm $loads {$iterm getInst}]] $eco_max_fill]
 
   set differs [add_net eco_way${way}_direction_differs_net]
   put_near [add_cell eco_way${way}_direction_differs XOR2x1_ASAP7_75t_SL [list A [register_n $scope.direction] \
@@ -231,7 +233,6 @@ set opcode0_n [register_n p5_opcode0_q]
 set write_data_n [register_n "p5_config_data_q\[0\]"]
 set reset_n [register_n u_reset_ctrl.core_reset_q]
 set datum [register "p6_datum_q\[0\]"]
-set eco_max_fill 0.5
 set control_place [centroid [list $datum [register p5_opcode0_q] [register "p5_config_data_q\[0\]"] \
   [register "p5_config_address_q\[0\]"] [register "p5_config_address_q\[1\]"]]]
 
@@ -413,14 +414,14 @@ proc legalize_new_cells {} {
     }
   }
   # Twelve control gates legalized side by side left route-5's patch with 373 router violations around them, so each
-  # new cell keeps two free sites on either side for its pin access.
+  # new cell keeps three free sites on either side for its pin access.
   set_placement_padding -global -left $place_pad_left -right $place_pad_right
   set_placement_padding -instances [lmap inst $added {get_cells [string map {\\ {}} [$inst getName]]}] \
     -left $eco_pad_sites -right $eco_pad_sites
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
 }
-set eco_pad_sites 2
+set eco_pad_sites 3
 legalize_new_cells
 
 # Touched paths: through every net with a pin on a new cell, since a new load slows the old paths on that net
