@@ -186,7 +186,7 @@ the full rule in sections Lookup and Configuration space. Software can tell the 
 The ECO script may add at most 80 cells and move at most 150. It keeps the clock tree, memories, pins and outline, and
 its two new flops join existing ungated ``core_clk`` leaves and two existing scan chains. Those two chains are one flop
 longer than in the base, so scan patterns are made for each revision. On route-6 the
-script adds 29 cells and moves none, but its detailed route does not yet finish (runs/eco-1.rst).
+script adds 26 to 29 cells and moves none, but its detailed route does not yet finish (runs/eco-1.rst).
 
 Physical verification
 ---------------------
@@ -222,5 +222,5 @@ The block is not signed off. Release 1.0 is route-6, built by make from an empty
 repeated at commit 4d6e9f7 after the clock-pin driver of the SDC went back to the specification's BUFx4: ``SIGNOFF
 OPEN``, 27 checks passed. The open item is the clock slew, 16 of 8,060 clock pins over 60 ps at TT (worst 77.8 ps).
 Setup (+13.2 ps at SS) and hold (+2.9 ps at FF) are met, both estimates. The ECO revision has no layout yet, because
-the ECO's detailed route stops at 14 markers at the new cells, so only its sources, bench and mutants can be handed
+the ECO's detailed route stops at 12 to 14 markers at the new cells, so only its sources, bench and mutants can be handed
 over. Every open item is listed with its figure in ``signoff/pending``.

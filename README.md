@@ -21,7 +21,7 @@ The design is not signed off. Release 1.0 goes out from the best routed database
   check finds 51 tree pins over the SDC's 60 ps at SS (worst 105.6 ps). The tree's level nets of up to 15 sinks span up
   to 50 um, and three attempts (runs/cts-2.rst) reduced but did not remove the excess.
 - ECO revision. The patch, its bench and mutants, its sign-off configuration and the ECO script are in place, but on
-  route-6 the ECO's detailed route stops at 14 markers at the new cells (runs/eco-1.rst), so the ECO revision has no
+  route-6 the ECO's detailed route stops at 12 to 14 markers at the new cells (runs/eco-1.rst), so the ECO revision has no
   layout, views or sign-off run.
 
 Route-6 was built by `make signoff` from a clean checkout with an empty build folder (commit cceceba). Its SDC then
@@ -40,7 +40,7 @@ with its figure. Because the layout was built before the SDC fix, route-6 is not
 | testbench | twelve runs pass, three of them from a random start (seeds 9, 23, 11); mutants 29 of 30; coverage 100% of lines and 99.6% of branches |
 | layout | route-6: GDS and views, 0 router violations, setup +13.2 ps and hold +2.9 ps after extraction |
 | `signoff run` in full | route-6 at 4d6e9f7: `SIGNOFF OPEN`, 27 passed; clock-pin slew open |
-| ECO revision | patched bench and mutants pass; no layout (detailed route stops at 14 markers) |
+| ECO revision | patched bench and mutants pass; no layout (detailed route stops at 12 to 14 markers) |
 
 The design is one flat level, so no flat timing across a hierarchy is needed. One mutant survives in every draw: a
 read enable of the returned-counter memory stuck at 1, which changes only which reads are made and never an output,
@@ -71,7 +71,7 @@ Timing is sign-off's, from extracted parasitics with 5% OCV. The ECO revision ha
 | cells | about 50,000 placed (first estimate), corrected to about 72,000 in doc/plan.rst | 71,985 placed (64,514 after synthesis) | `scripts/check_slvt.tcl` |
 | clock slew | 60 ps at TT (sign-off), 60 ps on every tree pin at SS (SDC) | 77.8 ps at TT on 16 pins; 105.6 ps at SS on 51 tree pins (not met) | `signoff run`, `scripts/check_clock_tree.tcl` |
 | data slew | 320 ps | met | `signoff run`, electrical |
-| ECO | at most 80 cells added, 150 moved | 29 added, 0 moved in the last attempt, not routed (not met) | runs/eco-1.rst |
+| ECO | at most 80 cells added, 150 moved | 26 added, 0 moved in the last attempt, not routed (not met) | runs/eco-1.rst |
 
 ## Using it
 
