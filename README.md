@@ -19,7 +19,8 @@ The design is not signed off. Release 1.0 goes out from the best routed database
 
 - Clock slew. 16 of 8,060 clock pins are over sign-off's 60 ps at TT (worst 77.8 ps), and the project's clock-tree
   check finds 51 tree pins over the SDC's 60 ps at SS (worst 105.6 ps). The tree's level nets of up to 15 sinks span up
-  to 50 um, and three attempts (runs/cts-2.rst) reduced but did not remove the excess.
+  to 50 um. Three attempts (repeaters after the tree in route-4, buffer spacing in route-5, stronger memory clock
+  buffers and driver sizing in route-6, with the trials of runs/cts-2.rst) reduced but did not remove the excess.
 - ECO revision. The patch, its bench and mutants, its sign-off configuration and the ECO script are in place, but on
   route-6 the ECO's detailed route stops at 12 to 14 markers at the new cells (runs/eco-1.rst), so the ECO revision has no
   layout, views or sign-off run.
@@ -45,8 +46,8 @@ with its figure. Because the layout was built before the SDC fix, route-6 is not
 The design is one flat level, so no flat timing across a hierarchy is needed. One mutant survives in every draw: a
 read enable of the returned-counter memory stuck at 1, which changes only which reads are made and never an output,
 so no test at the ports can catch it. In the ECO draw a second one, a `cancel` term of the bank sequencer stuck at 1,
-is reported as a survivor when signoff's own proof of it times out; a separate Yosys proof of the sequencer shows it
-changes no output or register. The power and IR figures and every path through an SRAM rest on the SRAMs'
+is reported as a survivor when signoff's own proof of it times out; an equivalence proof of the sequencer module in
+Yosys, run outside the project's scripts, found that it changes no output or register. The power and IR figures and every path through an SRAM rest on the SRAMs'
 typical-only views, so they are estimates.
 
 ## Targets
