@@ -506,12 +506,63 @@ foreach inst $added {
     dict set rerouted [$net getName] $net
   }
 }
+set changed [dict size $rerouted]
+
+# Nets beside the new cells
+# Seven attempts that routed only the changed nets again ended at 12 to 14 M2 shorts at the new cells
+# (runs/eco-1.rst), because the base wires around a new cell stay fixed and leave its pins and its neighbours'
+# pins no access. So every net with a wire within eco_clear_um of a new cell is routed again as well.
+proc wire_near {wire windows} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+      if {$op <= $odb::dbWireDecoder_VWIRE} { set previous {} }
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    lassign [expr {[llength $previous] ? $previous : [list $x $y]}] px py
+    set low_x [expr {min($x, $px)}]
+    set high_x [expr {max($x, $px)}]
+    set low_y [expr {min($y, $py)}]
+    set high_y [expr {max($y, $py)}]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {$high_x >= $x0 && $low_x <= $x1 && $high_y >= $y0 && $low_y <= $y1} { return 1 }
+    }
+    set previous [list $x $y]
+  }
+  return 0
+}
+
+set eco_clear_um 2.0
+set clear [expr {round($eco_clear_um * $dbu)}]
+set windows {}
+foreach inst $added {
+  set box [$inst getBBox]
+  lappend windows [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+    [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL" || ![wire_near $wire $windows]} continue
+  dict set rerouted [$net getName] $net
+  # The incremental router takes up a net only when its connections change.
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_connect
 global_route -end_incremental -congestion_report_file $out/7_eco_congestion.rpt
-add_to_report puts "nets rerouted [dict size $rerouted]"
+add_to_report puts "nets rerouted [dict size $rerouted], $changed of them changed by the patch"
 
 # The detailed router works on every net that has guides, and lays new wires along them on top of any wires the
 # net still has. So only the nets that lost their wires keep guides. Keeping the base guides on the routed nets near
