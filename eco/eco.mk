@@ -55,7 +55,7 @@ ECO_NETLIST := $(ECO_DIR)/7_eco_patch.v
 ECO_RTL_FILES = $(shell jq -r '.files | join(" ")' eco/design.json)
 ECO_FLOW_MAKE = $(FLOW_MAKE) FLOW_DIR=$(ECO_DIR) -o $(ECO_ROUTED)
 INPUTS_1_synth_eco := $(ECO_PATCHES) eco/design.json $(RTL_FILES) flow/synth.tcl $(FLOW_COMMON)
-INPUTS_7_eco := $(ECO_BASE)/6_final.odb $(ECO_DIR)/1_synth.v flow/eco.tcl flow/eco_timing.tcl $(FLOW_SDC) \
+INPUTS_7_eco := $(ECO_BASE)/6_final.odb $(ECO_DIR)/1_synth.v flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl $(FLOW_SDC) \
   $(FLOW_OPENROAD) $(FLOW_LATE)
 
 .PHONY: eco-synth eco-route eco-final eco-views eco-checks eco-signoff
@@ -72,9 +72,10 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth_eco.inputs
 ECO_ROUTED_STAGE := $(basename $(notdir $(ECO_ROUTED)))
 $(ECO_ROUTED) $(ECO_NETLIST): FLOW_LOGS := $(ECO_DIR)/logs
 $(ECO_ROUTED) $(ECO_NETLIST) &: $(ECO_DIR)/7_eco.inputs
-	$(call run_stage,7_eco,FLOW_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_STAGE=$(ECO_ROUTED_STAGE) \
-	  $(OPENROAD_RUN) flow/eco.tcl)
-	$(call run_stage,7_eco_timing,FLOW_DIR=$(ECO_DIR) ECO_STAGE=$(ECO_ROUTED_STAGE) $(OPENROAD_RUN) flow/eco_timing.tcl)
+	$(call run_routed_stage,7_eco,FLOW_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_STAGE=$(ECO_ROUTED_STAGE) \
+	  $(OPENROAD_RUN) flow/eco.tcl,$(ECO_DIR)/7_eco_blocked.txt)
+	$(call run_routed_stage,7_eco_timing,FLOW_DIR=$(ECO_DIR) ECO_STAGE=$(ECO_ROUTED_STAGE) \
+	  $(OPENROAD_RUN) flow/eco_timing.tcl,$(ECO_DIR)/7_eco_timing_blocked.txt)
 else
 $(ECO_DIR)/5_2_place.odb:
 	@echo "$(ECO_DIR) starts from the ECO's routed database: use make eco-final or eco-views"; exit 1

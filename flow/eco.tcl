@@ -1,5 +1,6 @@
 # ECO on the routed base database: direction-checked way hits under CONTROL.MATCH_DIRECTION
 source flow/load.tcl
+source flow/eco_route.tcl
 set base [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "build/$design"}]
 read_db $base/6_final.odb
 set_flow_parasitics
@@ -175,7 +176,6 @@ proc worst_slack {min_max how pins} {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # Touched paths before the patch: from the way match registers and into datum bit 0
 set match_pins {}
@@ -403,26 +403,7 @@ global_connect
 # before the hold buffers go in, so it holds the base netlist and the patch's own gates and connections only.
 write_verilog -remove_cells $physical_cells $out/7_eco_patch.v
 
-# Legalization of the new cells alone
-proc legalize_new_cells {} {
-  global block added place_pad_left place_pad_right eco_pad_sites
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $added} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  # Twelve control gates legalized side by side left route-5's patch with 373 router violations around them, so each
-  # new cell keeps three free sites on either side for its pin access.
-  set_placement_padding -global -left $place_pad_left -right $place_pad_right
-  set_placement_padding -instances [lmap inst $added {get_cells [string map {\\ {}} [$inst getName]]}] \
-    -left $eco_pad_sites -right $eco_pad_sites
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-set eco_pad_sites 3
-legalize_new_cells
+legalize_new_cells $added
 
 # Touched paths: through every net with a pin on a new cell, since a new load slows the old paths on that net
 # as well, and into the scan neighbours
@@ -476,7 +457,7 @@ foreach iterm $hold_ends {
 }
 set_dont_use [get_lib_cells $hold_cells]
 if {$hold_count} {
-  legalize_new_cells
+  legalize_new_cells $added
   set touched [touched_pins]
 }
 check_placement -verbose
@@ -495,158 +476,11 @@ foreach inst $added {
 estimate_parasitics -placement
 add_to_report puts "legalized: setup [worst_slack max -through $touched] ps, hold [worst_slack min -through $touched] ps"
 
-# Routing of the changed nets
-# Every net with a pin on a new cell lost or gained a connection. Their wires go and the global router routes
-# them alone.
-set rerouted {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    dict set rerouted [$net getName] $net
-  }
-}
-set changed [dict size $rerouted]
-
-# Nets beside the new cells
-# Seven attempts that routed only the changed nets again ended at 12 to 14 M2 shorts at the new cells
-# (runs/eco-1.rst), because the base wires around a new cell stay fixed and leave its pins and its neighbours'
-# pins no access. So every net with a wire within eco_clear_um of a new cell is routed again as well.
-proc wire_near {wire windows} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous {}
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
-      if {$op <= $odb::dbWireDecoder_VWIRE} { set previous {} }
-      continue
-    }
-    lassign [$decoder getPoint] x y
-    lassign [expr {[llength $previous] ? $previous : [list $x $y]}] px py
-    set low_x [expr {min($x, $px)}]
-    set high_x [expr {max($x, $px)}]
-    set low_y [expr {min($y, $py)}]
-    set high_y [expr {max($y, $py)}]
-    foreach window $windows {
-      lassign $window x0 y0 x1 y1
-      if {$high_x >= $x0 && $low_x <= $x1 && $high_y >= $y0 && $low_y <= $y1} { return 1 }
-    }
-    set previous [list $x $y]
-  }
-  return 0
-}
-
-set eco_clear_um 2.0
-set clear [expr {round($eco_clear_um * $dbu)}]
-set windows {}
-foreach inst $added {
-  set box [$inst getBBox]
-  lappend windows [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
-    [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $rerouted [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL" || ![wire_near $wire $windows]} continue
-  dict set rerouted [$net getName] $net
-  # The incremental router takes up a net only when its connections change.
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_connect
-global_route -end_incremental -congestion_report_file $out/7_eco_congestion.rpt
-add_to_report puts "nets rerouted [dict size $rerouted], $changed of them changed by the patch"
-
-# The detailed router works on every net that has guides, and lays new wires along them on top of any wires the
-# net still has. So only the nets that lost their wires keep guides. Keeping the base guides on the routed nets near
-# the patch as well left route-5's ECO with 373 markers on the engine-select nets beside it.
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} { $net clearGuides }
-}
-
-# Detailed route in rounds
-# In route-5 the router brought the patch down to a dozen markers within five iterations and then, in the later
-# ones, tore up more around them than it mended (up to 373 markers). So each round stops after a few iterations,
-# and the nets that still carry markers lose their wires and are routed again, globally and then in detail, in the
-# next round. A pin that the router finds no access to (DRT-1231) is handled the same way.
+# Routing
 # The finishing stage reads the marker count from the stage whose database the ECO stands in for.
-set stage $::env(ECO_STAGE)
-set eco_route_rounds 5
-set eco_round_iterations 8
-proc reroute_nets {names} {
-  global block out
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  global_route -end_incremental -congestion_report_file $out/7_eco_congestion.rpt
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} { $net clearGuides }
-  }
-}
-for {set round 1} {1} {incr round} {
-  set failed [catch {tee -file $out/7_eco_route.log [list detailed_route -output_drc $out/${stage}_drc.rpt \
-    -droute_end_iter $eco_round_iterations -verbose 1]} message]
-  if {$failed} {
-    set log [open $out/7_eco_route.log]
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {$message ne "DRT-1231" || ![llength $pins] || $round == $eco_route_rounds} { error $message }
-    set names {}
-    foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 on $pin, which has no net" }
-      lappend names [[$iterm getNet] getName]
-    }
-    puts "DRT-1231 in round $round: [join $names] routed again"
-    reroute_nets $names
-    continue
-  }
-  set drc [open $out/${stage}_drc.rpt]
-  set text [read $drc]
-  close $drc
-  set markers [regexp -all -line {^\s*violation type:} $text]
-  add_to_report puts "route round $round: $markers markers"
-  if {!$markers || $round == $eco_route_rounds} break
-  set names {}
-  foreach {all name} [regexp -all -inline {net:(\S+)} $text] { dict set names $name 1 }
-  reroute_nets [dict keys $names]
-}
+route_new_cells $added $::env(ECO_STAGE) $out/7_eco_blocked.txt
 
-# Antennas on the new wires; see the global route stage for why this finds nothing on ASAP7 today.
-if {[repair_antennas -iterations 1]} {
-  detailed_route -output_drc $out/${stage}_drc.rpt -droute_end_iter $eco_round_iterations -verbose 1
-}
-check_antennas -report_file $out/7_eco_antennas.rpt
-
-set markers 0
-if {[file exists $out/${stage}_drc.rpt]} {
-  set drc [open $out/${stage}_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
-}
-add_to_report puts "router violations left $markers"
-
-# Database first, since extraction drops the router's patches. A layout with markers is kept for a look under
-# another name, so that make never takes it for the routed ECO.
-if {$markers} {
-  write_db $out/7_eco_markers.odb
-  error "$markers router violations left after the ECO, layout in $out/7_eco_markers.odb"
-}
+# Database first, since extraction drops the router's patches
 write_db $out/7_1_eco.odb
 
 # Parasitics of the routed ECO for the timing repair, which reads them with a clean copy of the database

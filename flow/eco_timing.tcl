@@ -1,12 +1,15 @@
 # Setup repair of the paths that the ECO touched, on the routed ECO's extracted parasitics
 source flow/load.tcl
+source flow/eco_route.tcl
 read_db $out/7_1_eco.odb
 foreach corner $corners { read_spef -corner $corner $out/7_1_eco.spef }
 set ::clock_tree_built 1
 read_flow_constraints
+set_flow_dont_use
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set report $out/7_eco.rpt
 
 proc add_to_report {args} {
@@ -42,17 +45,18 @@ foreach net [dict values $nets] {
 add_to_report puts "routed, extracted: setup [worst_slack max $touched] ps, hold [worst_slack min $touched] ps\
   on the paths through [dict size $nets] touched nets"
 
-# SLVT on the worst touched path
+# SLVT on the worst path
 # The new loads on the request registers of P5 slow the indirection-table read into every datum bit, the read
-# term lengthens it into bit 0, and the direction now reaches the table hit. The cells of the worst touched path
-# take their SLVT twins, path by path, until it meets the target. A threshold-voltage swap keeps the footprint
-# and the pin shapes, so the wires and their parasitics stay valid. Placement estimates were 10 to 37 ps
-# optimistic on these paths in route-2, which is why this runs after routing.
-set touched_setup_ps 0
+# term lengthens it into bit 0, and the direction now reaches the table hit. The nets rerouted around the patch
+# change base paths too. The cells of the worst path take their SLVT twins, path by path, until it meets the
+# target. A threshold-voltage swap keeps the footprint and the pin shapes, so the wires and their parasitics stay
+# valid. Placement estimates were 10 to 37 ps optimistic on the touched paths in route-2, which is why this runs
+# after routing.
+set eco_setup_target_ps 0
 set swapped {}
-for {set round 0} {$round < 20} {incr round} {
-  set ends [find_timing_paths -through $touched -path_delay max -group_path_count 1 -scenes $report_corner]
-  if {![llength $ends] || [[lindex $ends 0] slack] * 1e12 >= $touched_setup_ps} break
+for {set round 0} {$round < 40} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes $report_corner]
+  if {![llength $ends] || [[lindex $ends 0] slack] * 1e12 >= $eco_setup_target_ps} break
   set count [llength $swapped]
   foreach pin [lrange [[[lindex $ends 0] path] pins] 1 end] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -68,11 +72,144 @@ for {set round 0} {$round < 20} {incr round} {
   if {[llength $swapped] == $count} break
 }
 add_to_report puts "[llength $swapped] cells took SLVT: [join $swapped {, }]"
-add_to_report puts "repaired: setup [worst_slack max $touched] ps, hold [worst_slack min $touched] ps"
+add_to_report puts "swapped: setup [worst_slack max $touched] ps, hold [worst_slack min $touched] ps on the touched paths"
+
+# Sizing on the worst path
+# Once every cell of the worst path that has an SLVT twin has taken it, the path's cells take the next larger
+# drive of their kind and threshold voltage, path by path, at most two steps each. A new size has a new footprint
+# and new pin shapes, so these cells are legalized and routed again below, with the hold cells.
+proc next_size {master} {
+  global db synth_dont_use
+  if {![regexp {^(.+?)x(\d+)(?:p(\d+))?(f?)_(ASAP7_75t_(?:L|R|SL))$} $master -> kind whole part fast suffix]} {
+    return ""
+  }
+  set size [expr {$whole + ($part eq "" ? 0 : double("0.$part"))}]
+  set best ""
+  foreach lib [$db getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp {^(.+?)x(\d+)(?:p(\d+))?(f?)_(ASAP7_75t_(?:L|R|SL))$} $name -> other_kind other_whole other_part \
+        other_fast other_suffix]} continue
+      if {$other_kind ne $kind || $other_suffix ne $suffix} continue
+      set barred 0
+      foreach pattern $synth_dont_use { if {[string match $pattern $name]} { set barred 1 } }
+      if {$barred} continue
+      set other_size [expr {$other_whole + ($other_part eq "" ? 0 : double("0.$other_part"))}]
+      if {$other_size > $size && ($best eq "" || $other_size < [lindex $best 1])} { set best [list $name $other_size] }
+    }
+  }
+  return [lindex $best 0]
+}
+
+proc slack_at {min_max pin} {
+  global report_corner
+  set corner [expr {$min_max eq "max" ? $report_corner : "ff"}]
+  set ends [find_timing_paths -to $pin -path_delay $min_max -group_path_count 1 -scenes $corner]
+  if {![llength $ends]} { return "none" }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+# A larger cell loads its own driver more, so a size stays only where it makes the path faster.
+set eco_size_steps 2
+set steps {}
+for {set round 0} {$round < 30} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -scenes $report_corner]
+  if {![llength $ends] || [[lindex $ends 0] slack] * 1e12 >= $eco_setup_target_ps} break
+  set pins [[[lindex $ends 0] path] pins]
+  set end_iterm [sta::sta_to_db_pin [lindex $pins 0]]
+  if {$end_iterm eq "NULL"} break
+  set end_pin [get_pins [[$end_iterm getInst] getName]/[[$end_iterm getMTerm] getName]]
+  set cells {}
+  foreach pin [lrange $pins 1 end] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} break
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} break
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    if {$inst ni $cells} { lappend cells $inst }
+  }
+  set best [slack_at max $end_pin]
+  set improved 0
+  foreach inst $cells {
+    if {[dict exists $steps $inst] && [dict get $steps $inst] >= $eco_size_steps} continue
+    set master [$inst getMaster]
+    set larger [next_size [$master getName]]
+    if {$larger eq ""} continue
+    $inst swapMaster [$db findMaster $larger]
+    set slack [slack_at max $end_pin]
+    if {$slack > $best + 0.5} {
+      set best $slack
+      dict incr steps $inst
+      set improved 1
+    } else {
+      $inst swapMaster $master
+    }
+  }
+  if {!$improved} break
+}
+set resized [dict keys $steps]
+add_to_report puts "[llength $resized] cells sized up: [join [lmap inst $resized {$inst getName}] {, }]"
+add_to_report puts "sized: setup [worst_slack max $touched] ps on the touched paths, worst [format %.1f \
+  [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+
+# Hold after routing
+# In the route-6 trial the routed patch left way 2's engine[0] register 6.1 ps short of hold at the fast corner
+# and the scan neighbour of the copy flop 7.2 ps short. Each endpoint under the margin gets delay cells ahead of
+# it, one at a time, while its setup slack at the slow corner has room for one more. Nets without parasitics
+# yet count as ideal, which understates the new delay. The new cells are then placed and routed like the patch.
+set eco_hold_margin_ps 2
+set eco_hold_setup_room_ps 40
+set hold_cell HB1xp67_ASAP7_75t_R
+set hold_buffers {}
+unset_dont_use [get_lib_cells $hold_cells]
+# The endpoints are read out first, since a path object does not outlive a change of the netlist. A path lists
+# its pins from the endpoint back to the clock source.
+set hold_ends {}
+foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -scenes ff] {
+  if {[$end slack] * 1e12 >= $eco_hold_margin_ps} continue
+  set pin [lindex [[$end path] pins] 0]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    add_to_report puts "[get_full_name $pin]: short of hold at a port, left"
+  } else {
+    lappend hold_ends $iterm
+  }
+}
+foreach iterm $hold_ends {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set name [get_full_name $pin]
+  for {set count 0} {$count < 4} {incr count} {
+    set hold [slack_at min $pin]
+    if {$hold eq "none" || $hold >= $eco_hold_margin_ps} break
+    set setup [slack_at max $pin]
+    if {$setup ne "none" && $setup < $eco_hold_setup_room_ps} {
+      add_to_report puts [format "%s: hold %.1f ps, setup %.1f ps leaves no room for a delay cell" $name $hold $setup]
+      break
+    }
+    # insert_buffer appends a number to the names that it is given.
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+      -buffer_name eco_hold_ -net_name eco_hold_net_]]
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend hold_buffers $buffer
+    add_to_report puts [format "%s: hold %.1f ps, setup %.1f ps, %s added" $name $hold $setup [$buffer getName]]
+  }
+}
+set_dont_use [get_lib_cells $hold_cells]
+
+set placed [concat $resized $hold_buffers]
+if {[llength $placed]} {
+  legalize_new_cells $placed
+  check_placement -verbose
+  route_new_cells $placed $::env(ECO_STAGE) $out/7_eco_timing_blocked.txt
+}
 report_checks -path_delay max -through $touched -group_path_count 10 -endpoint_path_count 1 -format end \
   -corner $report_corner > $out/7_eco_paths.rpt
-report_checks -path_delay min -through $touched -group_path_count 10 -endpoint_path_count 1 -format end \
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end \
   -corner ff >> $out/7_eco_paths.rpt
+add_to_report puts "[llength $hold_buffers] delay cells added for hold; the finishing stage extracts the result"
 
 write_db $out/$::env(ECO_STAGE).odb
 file delete $out/7_1_eco.spef

@@ -55,6 +55,23 @@ define run_stage
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_LOGS)/$(1).time
 endef
 
+# A stage that routes on a routed database and stops on a pin without access (DRT-1231) lists the pin's net in
+# its blocked file, and runs again, at most twice, with the nets listed there routed anew. Each run's log is kept.
+define run_routed_stage
+	@mkdir -p $(FLOW_LOGS)
+	@rm -f $(3)
+	@echo "$(1): $(FLOW_LOGS)/$(1).log"
+	@start=$$(date +%s); for attempt in 1 2 3; do \
+	  if $(2) > $(FLOW_LOGS)/$(1).log 2>&1; then break; fi; \
+	  cp $(FLOW_LOGS)/$(1).log $(FLOW_LOGS)/$(1)_run$$attempt.log; \
+	  if [ $$attempt = 3 ] || ! grep -q "^Error: .*DRT-1231: the nets of" $(FLOW_LOGS)/$(1).log; then \
+	    tail -40 $(FLOW_LOGS)/$(1).log; exit 1; \
+	  fi; \
+	  echo "$(1): run $$attempt stopped on pins without access, $$(wc -l < $(3)) nets listed"; \
+	done; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(FLOW_LOGS)/$(1).time
+endef
+
 $(FLOW_OUT)/1_synth.v $(FLOW_OUT)/1_synth_sync.txt &: $(FLOW_OUT)/1_synth.inputs
 	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
 
@@ -88,7 +105,7 @@ $(FLOW_DIR)/7_2_route.spef: $(FLOW_DIR)/7_2_extract.inputs
 	$(call run_stage,7_2_extract,$(FLOW_DIR_RUN) flow/route_extract.tcl)
 
 $(FLOW_DIR)/7_3_repair.odb: $(FLOW_DIR)/7_3_repair.inputs
-	$(call run_stage,7_3_repair,$(FLOW_DIR_RUN) flow/route_repair.tcl)
+	$(call run_routed_stage,7_3_repair,$(FLOW_DIR_RUN) flow/route_repair.tcl,$(FLOW_DIR)/7_3_repair_blocked.txt)
 
 FLOW_FINAL := $(FLOW_DIR)/6_final
 FLOW_CORNERS := ss ff

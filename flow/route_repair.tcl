@@ -185,34 +185,38 @@ dict for {name inst} $changed {
     dict set touched [$net getName] $net
   }
 }
+# Nets of pins that the detailed router found no access to in an earlier run of this stage (see below)
+set blocked_file $out/7_3_repair_blocked.txt
+if {[file exists $blocked_file]} {
+  set file [open $blocked_file]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "$blocked_file names $name, which is not a net" }
+    dict set touched $name $net
+  }
+  close $file
+}
 set rerouted [route_globally [dict values $touched]]
 
 # Detailed route
-# On a routed block the router can stop with DRT-1231 on a pin of a net that was not touched. That net is then
-# reconnected, which marks it for the incremental global route, and routed again with the others.
-proc route_in_detail {} {
-  global out route_iterations
-  detailed_route -output_drc $out/7_3_repair_drc.rpt \
-    -droute_end_iter $route_iterations -save_guide_updates -verbose 1
-}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $out/7_3_repair_route.log route_in_detail} message]} break
+# On a routed block the router can stop with DRT-1231 on a pin of a net that was not touched. A router that stops
+# has already taken the wires of every net out of the database (the base run at cf8db9a lost 71,656), so the
+# session cannot go on. The nets of those pins are written down and the stage fails, and make runs it again with
+# them routed anew. The repair is the same in every run at a fixed thread count.
+if {[catch {tee -file $out/7_3_repair_route.log [list detailed_route -output_drc $out/7_3_repair_drc.rpt \
+  -droute_end_iter $route_iterations -save_guide_updates -verbose 1]} message]} {
   set log [open $out/7_3_repair_route.log]
   set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $log]]
   close $log
-  if {$message ne "DRT-1231" || ![llength $pins] || $attempt == 3} { error $message }
-  global_route -start_incremental
-  set blocked {}
+  if {$message ne "DRT-1231" || ![llength $pins]} { error $message }
+  set file [open $blocked_file a]
   foreach {line pin} $pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 on $pin, which has no net" }
-    set net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    dict set blocked [$net getName] $net
+    puts $file [[$iterm getNet] getName]
   }
-  puts "DRT-1231: [join [dict keys $blocked]] routed again"
-  set rerouted [route_globally [dict values $blocked]]
+  close $file
+  error "DRT-1231: the nets of [llength $pins] pins without access are in $blocked_file for the next run"
 }
 check_antennas -report_file $out/7_3_antennas.rpt
 
