@@ -1,6 +1,6 @@
 # ECO on the routed base database: direction-checked way hits under CONTROL.MATCH_DIRECTION
 source flow/load.tcl
-source flow/eco_route.tcl
+source flow/reroute.tcl
 set base [expr {[info exists ::env(ECO_BASE)] ? $::env(ECO_BASE) : "build/$design"}]
 read_db $base/6_final.odb
 set_flow_parasitics

@@ -1,6 +1,6 @@
 # Setup repair of the paths that the ECO touched, on the routed ECO's extracted parasitics
 source flow/load.tcl
-source flow/eco_route.tcl
+source flow/reroute.tcl
 read_db $out/7_1_eco.odb
 foreach corner $corners { read_spef -corner $corner $out/7_1_eco.spef }
 set ::clock_tree_built 1
@@ -109,6 +109,27 @@ proc slack_at {min_max pin} {
   return [expr {[[lindex $ends 0] slack] * 1e12}]
 }
 
+# A larger size is taken only where it fits in its own row without moving a neighbour, since no base cell may
+# move. Cells in each row, by the bottom of their box:
+set row_cells {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+
+proc fits {inst master} {
+  global row_cells block
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set x1 [expr {$x0 + [$master getWidth]}]
+  if {$x1 > [[$block getCoreArea] xMax]} { return 0 }
+  foreach cell [dict get $row_cells [$box yMin]] {
+    lassign $cell other_x0 other_x1 other
+    if {$other ne $inst && $other_x0 < $x1 && $other_x1 > $x0} { return 0 }
+  }
+  return 1
+}
+
 # A larger cell loads its own driver more, so a size stays only where it makes the path faster.
 set eco_size_steps 2
 set steps {}
@@ -135,13 +156,20 @@ for {set round 0} {$round < 30} {incr round} {
     if {[dict exists $steps $inst] && [dict get $steps $inst] >= $eco_size_steps} continue
     set master [$inst getMaster]
     set larger [next_size [$master getName]]
-    if {$larger eq ""} continue
+    if {$larger eq "" || ![fits $inst [$db findMaster $larger]]} continue
     $inst swapMaster [$db findMaster $larger]
     set slack [slack_at max $end_pin]
     if {$slack > $best + 0.5} {
       set best $slack
       dict incr steps $inst
       set improved 1
+      set box [$inst getBBox]
+      set row {}
+      foreach cell [dict get $row_cells [$box yMin]] {
+        if {[lindex $cell 2] eq $inst} { set cell [list [$box xMin] [$box xMax] $inst] }
+        lappend row $cell
+      }
+      dict set row_cells [$box yMin] $row
     } else {
       $inst swapMaster $master
     }
@@ -201,8 +229,11 @@ set_dont_use [get_lib_cells $hold_cells]
 
 set placed [concat $resized $hold_buffers]
 if {[llength $placed]} {
-  legalize_new_cells $placed
+  set places [lmap inst $resized {$inst getLocation}]
+  legalize_new_cells $hold_buffers $resized
   check_placement -verbose
+  set moved [llength [lmap inst $resized place $places {if {[$inst getLocation] eq $place} continue; set inst}]]
+  add_to_report puts "$moved sized cells moved by legalization"
   route_new_cells $placed $::env(ECO_STAGE) $out/7_eco_timing_blocked.txt
 }
 report_checks -path_delay max -through $touched -group_path_count 10 -endpoint_path_count 1 -format end \

@@ -37,8 +37,8 @@ INPUTS_6_cts := $(FLOW_DIR)/5_2_place.odb flow/cts.tcl flow/clock_report.tcl $(F
 INPUTS_7_1_groute := $(FLOW_DIR)/6_cts.odb flow/route_global.tcl $(FLOW_SDC) $(FLOW_OPENROAD) $(FLOW_LATE)
 INPUTS_7_2_route := $(FLOW_DIR)/7_1_groute.odb flow/route_detail.tcl $(FLOW_OPENROAD) $(FLOW_LATE)
 INPUTS_7_2_extract := $(FLOW_DIR)/7_2_route.odb flow/route_extract.tcl $(FLOW_OPENROAD) $(FLOW_LATE)
-INPUTS_7_3_repair := $(FLOW_DIR)/7_2_route.odb $(FLOW_DIR)/7_2_route.spef flow/route_repair.tcl $(FLOW_SDC) \
-  $(FLOW_OPENROAD) $(FLOW_LATE)
+INPUTS_7_3_repair := $(FLOW_DIR)/7_2_route.odb $(FLOW_DIR)/7_2_route.spef flow/route_repair.tcl flow/reroute.tcl \
+  $(FLOW_SDC) $(FLOW_OPENROAD) $(FLOW_LATE)
 INPUTS_8_final := $(FLOW_DIR)/7_3_repair.odb flow/final.tcl $(FLOW_SDC) $(FLOW_OPENROAD) $(FLOW_LATE)
 
 .SECONDEXPANSION:

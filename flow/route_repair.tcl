@@ -1,10 +1,12 @@
 # Timing and slew repair on the routed database with extracted parasitics
 source flow/load.tcl
+source flow/reroute.tcl
 read_db $out/7_2_route.odb
 set_flow_parasitics
 set_flow_dont_use
 
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
 set report $out/7_3_repair.rpt
 file delete $report
 
@@ -185,39 +187,15 @@ dict for {name inst} $changed {
     dict set touched [$net getName] $net
   }
 }
-# Nets of pins that the detailed router found no access to in an earlier run of this stage (see below)
+# Nets of pins that the detailed router found no access to in an earlier run of this stage (flow/reroute.tcl)
 set blocked_file $out/7_3_repair_blocked.txt
-if {[file exists $blocked_file]} {
-  set file [open $blocked_file]
-  foreach name [split [string trim [read $file]] "\n"] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { error "$blocked_file names $name, which is not a net" }
-    dict set touched $name $net
-  }
-  close $file
-}
+set touched [dict merge $touched [read_nets $blocked_file]]
 set rerouted [route_globally [dict values $touched]]
 
-# Detailed route
-# On a routed block the router can stop with DRT-1231 on a pin of a net that was not touched. A router that stops
-# has already taken the wires of every net out of the database (the base run at cf8db9a lost 71,656), so the
-# session cannot go on. The nets of those pins are written down and the stage fails, and make runs it again with
-# them routed anew. The repair is the same in every run at a fixed thread count.
-if {[catch {tee -file $out/7_3_repair_route.log [list detailed_route -output_drc $out/7_3_repair_drc.rpt \
-  -droute_end_iter $route_iterations -save_guide_updates -verbose 1]} message]} {
-  set log [open $out/7_3_repair_route.log]
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $log]]
-  close $log
-  if {$message ne "DRT-1231" || ![llength $pins]} { error $message }
-  set file [open $blocked_file a]
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 on $pin, which has no net" }
-    puts $file [[$iterm getNet] getName]
-  }
-  close $file
-  error "DRT-1231: the nets of [llength $pins] pins without access are in $blocked_file for the next run"
-}
+# Detailed route, then rounds on the markers that it leaves (flow/reroute.tcl). The second run of the base at
+# cf8db9a left one M2 short in the east strip after 64 iterations.
+set repair_route_rounds 3
+route_in_rounds 7_3_repair $route_iterations $repair_route_rounds $blocked_file
 check_antennas -report_file $out/7_3_antennas.rpt
 
 set markers 0
