@@ -460,7 +460,6 @@ if {$hold_count} {
   legalize_new_cells $added
   set touched [touched_pins]
 }
-check_placement -verbose
 
 set moved 0
 dict for {name place} $base_place {

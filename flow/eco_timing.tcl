@@ -218,8 +218,10 @@ foreach iterm $hold_ends {
     # insert_buffer appends a number to the names that it is given.
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $hold_cell -load_pins $pin \
       -buffer_name eco_hold_ -net_name eco_hold_net_]]
-    lassign [[$iterm getInst] getLocation] x y
-    $buffer setLocation $x $y
+    # At the pin itself, since a memory's origin lies at its far corner
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
     lappend hold_buffers $buffer
     add_to_report puts [format "%s: hold %.1f ps, setup %.1f ps, %s added" $name $hold $setup [$buffer getName]]
@@ -231,10 +233,12 @@ set placed [concat $resized $hold_buffers]
 if {[llength $placed]} {
   set places [lmap inst $resized {$inst getLocation}]
   legalize_new_cells $hold_buffers $resized
-  check_placement -verbose
   set moved [llength [lmap inst $resized place $places {if {[$inst getLocation] eq $place} continue; set inst}]]
   add_to_report puts "$moved sized cells moved by legalization"
-  route_new_cells $placed $::env(ECO_STAGE) $out/7_eco_timing_blocked.txt
+  # Each rerouted net changes the delays of paths that nobody looked at here. With 2 um around each cell, 3,620
+  # nets were routed again in the route-6 trial and way 1's match register lost 37 ps, so only the nets within
+  # half a micron of these cells go.
+  route_new_cells $placed $::env(ECO_STAGE) $out/7_eco_timing_blocked.txt 0.5
 }
 report_checks -path_delay max -through $touched -group_path_count 10 -endpoint_path_count 1 -format end \
   -corner $report_corner > $out/7_eco_paths.rpt

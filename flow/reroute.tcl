@@ -23,6 +23,7 @@ proc legalize_new_cells {cells {resized {}}} {
       -left 0 -right 0
   }
   detailed_placement
+  check_placement -verbose
   foreach inst $locked { $inst setPlacementStatus PLACED }
   set_placement_padding -global -left $place_pad_left -right $place_pad_right
 }
@@ -117,9 +118,11 @@ proc window {x0 y0 x1 y1 margin} {
 # In route-5's ECO the router brought the patch down to a dozen markers within five iterations and then, in later
 # ones, tore up more around them than it mended (up to 373 markers). So after the first pass each round stops after
 # a few iterations, and the nets that still carry markers lose their wires for the next round, together with every
-# net within reroute_clear_um of a marker. A router that stops on a pin without access (DRT-1231) has already taken
-# every wire out of the database, so the nets of such pins are written to the blocked file, the stage fails, and
-# make runs it again with them routed anew. Returns the markers left.
+# net within reroute_clear_um of a marker in the first round, twice that in the second, and so on. In the second
+# run of the base at cf8db9a one M2 short beside a new repair buffer stayed through two rounds at 2 um. A router
+# that stops on a pin without access (DRT-1231) has already taken every wire out of the database, so the nets of
+# such pins are written to the blocked file, the stage fails, and make runs it again with them routed anew.
+# Returns the markers left.
 set reroute_clear_um 2.0
 set reroute_round_iterations 8
 
@@ -154,11 +157,12 @@ proc route_in_rounds {name first_iterations rounds blocked_file} {
     foreach {all net_name} [regexp -all -inline {net:(\S+)} $text] {
       dict set nets $net_name [$block findNet $net_name]
     }
+    set margin [expr {$clear * $round}]
     set windows {}
     foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} \
         $text] {
       lappend windows [window [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] \
-        [expr {round($y1 * $dbu)}] $clear]
+        [expr {round($y1 * $dbu)}] $margin]
     }
     foreach net [nets_near $windows] { dict set nets [$net getName] $net }
     add_to_report puts "  [dict size $nets] nets at and around the markers routed again"
@@ -169,17 +173,16 @@ proc route_in_rounds {name first_iterations rounds blocked_file} {
 }
 
 # Routing of new cells
-# Every net with a pin on a new cell is routed again, and so is every net with a wire within reroute_clear_um of
-# one. Seven attempts that routed only the changed nets ended at 12 to 14 M2 shorts at the new cells
+# Every net with a pin on a new cell is routed again, and so is every net with a wire within clear_um of one. Seven attempts that routed only the changed nets ended at 12 to 14 M2 shorts at the new cells
 # (runs/eco-1.rst), because the base wires around a new cell stayed fixed and left its pins and its neighbours'
 # pins no access. The router's marker file is the one of the stage whose database the ECO stands in for (stage).
 set eco_route_rounds 5
 
-proc route_new_cells {cells stage blocked_file} {
-  global out dbu reroute_clear_um reroute_round_iterations eco_route_rounds
+proc route_new_cells {cells stage blocked_file {clear_um 2.0}} {
+  global out dbu reroute_round_iterations eco_route_rounds
   set rerouted [read_nets $blocked_file]
   set windows {}
-  set clear [expr {round($reroute_clear_um * $dbu)}]
+  set clear [expr {round($clear_um * $dbu)}]
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -193,8 +193,8 @@ set touched [dict merge $touched [read_nets $blocked_file]]
 set rerouted [route_globally [dict values $touched]]
 
 # Detailed route, then rounds on the markers that it leaves (flow/reroute.tcl). The second run of the base at
-# cf8db9a left one M2 short in the east strip after 64 iterations.
-set repair_route_rounds 3
+# cf8db9a left one M2 short in the east strip after 64 iterations, and after two rounds.
+set repair_route_rounds 4
 route_in_rounds 7_3_repair $route_iterations $repair_route_rounds $blocked_file
 check_antennas -report_file $out/7_3_antennas.rpt
 
