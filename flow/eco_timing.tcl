@@ -109,8 +109,9 @@ proc slack_at {min_max pin} {
   return [expr {[[lindex $ends 0] slack] * 1e12}]
 }
 
-# A larger size is taken only where it fits in its own row without moving a neighbour, since no base cell may
-# move. Cells in each row, by the bottom of their box:
+# A larger size is taken only where it fits in its own row, with the flow's free site beside it, without moving
+# a neighbour, since no base cell may move. Sized up against a neighbour, cells of the refresh queue left four M4
+# markers that rerouting did not clear. Cells in each row, by the bottom of their box:
 set row_cells {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -118,10 +119,11 @@ foreach inst [$block getInsts] {
 }
 
 proc fits {inst master} {
-  global row_cells block
+  global row_cells block place_pad_right
   set box [$inst getBBox]
   set x0 [$box xMin]
-  set x1 [expr {$x0 + [$master getWidth]}]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x1 [expr {$x0 + [$master getWidth] + $place_pad_right * $site}]
   if {$x1 > [[$block getCoreArea] xMax]} { return 0 }
   foreach cell [dict get $row_cells [$box yMin]] {
     lassign $cell other_x0 other_x1 other

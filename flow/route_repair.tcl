@@ -140,7 +140,19 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New buffers keep three free sites on either side. Jammed between two gates with the usual one, a buffer of the
+# second run at cf8db9a left an M2 short that four rounds of rerouting did not clear.
+set repair_pad_sites 3
 set_placement_padding -global -left $place_pad_left -right $place_pad_right
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $original_state [$inst getName]]} {
+    lappend new_cells [get_cells [string map {\\ {}} [$inst getName]]]
+  }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances $new_cells -left $repair_pad_sites -right $repair_pad_sites
+}
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
@@ -192,9 +204,8 @@ set blocked_file $out/7_3_repair_blocked.txt
 set touched [dict merge $touched [read_nets $blocked_file]]
 set rerouted [route_globally [dict values $touched]]
 
-# Detailed route, then rounds on the markers that it leaves (flow/reroute.tcl). The second run of the base at
-# cf8db9a left one M2 short in the east strip after 64 iterations, and after two rounds.
-set repair_route_rounds 4
+# Detailed route, then rounds on the markers that it leaves (flow/reroute.tcl)
+set repair_route_rounds 3
 route_in_rounds 7_3_repair $route_iterations $repair_route_rounds $blocked_file
 check_antennas -report_file $out/7_3_antennas.rpt
 
