@@ -81,9 +81,9 @@ every input. The
 uncertainties of the table are all that the block allows for the jitter of the chip's clock at the pin. Both clocks must
 run during every reset. The tree inside is built for a slew of at most 60 ps at every tree pin at SS, which the latest
 layouts do not meet yet (see Status). The chip should balance its own tree to the block's mean register arrival rather
-than to the clock pin, because the port budgets count from that mean. In the release layout (run route-6) the mean
-arrival is 340.9 ps on ``core_clk`` and 172.8 ps on ``fab_clk`` at SS, 261.9 ps and 126.6 ps at TT, and 218.4 ps and
-101.7 ps at FF.
+than to the clock pin, because the port budgets count from that mean. In the release layout (run route-7) the mean
+arrival is 340.8 ps on ``core_clk`` and 180.2 ps on ``fab_clk`` at SS, 261.9 ps and 132.0 ps at TT, and 218.4 ps and
+106.1 ps at FF.
 
 Resets
 ------
@@ -139,7 +139,8 @@ the FF model.
 
 In run route-6 every port path meets its budget at SS, TT and FF, the east outputs with +50.7 ps at SS. The port
 registers sit within 23.5 ps of the mean arrival at SS, 20.2 ps at TT and 18.6 ps at FF, against the 30 ps that the
-budgets allow for them.
+budgets allow for them. In the release layout (route-7) every port path meets its budget too, and the port
+registers sit within 22.4 ps of the mean at SS and 19.0 ps at FF.
 
 Power
 -----
@@ -160,7 +161,8 @@ plan.
 
 Sign-off judges the static drop at TT with the workload's power. In run route-6 that is 120.4 mW, most of it in the
 memories, or about 172 mA on each rail at 0.7 V. The drop is 1.78% on VDD (12.5 mV, at the returned-counter memory)
-and 1.74% on VSS (12.2 mV, at the issued-counter memory). Both power and drop are estimates, as noted below.
+and 1.74% on VSS (12.2 mV, at the issued-counter memory). Route-7 gives the same power and 1.78% of drop. Both power
+and drop are estimates, as noted below.
 
 The limit of 3% per rail holds for the whole path from the supply to the cells, and the chip's own drop to the bumps
 adds to the block's. The chip therefore has to share the 3% between its levels. This block uses about 1.8% of it (an
@@ -186,19 +188,22 @@ the full rule in sections Lookup and Configuration space. Software can tell the 
 The ECO script may add at most 80 cells and move at most 150. It keeps the clock tree, memories, pins and outline, and
 its two new flops join existing ungated ``core_clk`` leaves and two existing scan chains. Those two chains are one flop
 longer than in the base, so scan patterns are made for each revision. On route-6 the
-script adds 26 to 29 cells and moves none, but its detailed route does not yet finish (runs/eco-1.rst).
+script adds 26 cells, moves none and routes clean, but its timing stage still misses setup by about 11 ps in its
+estimate and leaves four router markers (runs/eco-1.rst).
 
 Physical verification
 ---------------------
 
 The kit has no sign-off decks. For DRC, sign-off runs the flow's KLayout deck and fails on any rule that stock ASAP7
-blocks do not break. On the GDS of run route-6 it found no such marker. It counted 55,913 markers in 15 rules that stock
+blocks do not break. On the GDS of runs route-6 and route-7 it found no such marker. On route-6 it counted 55,913
+markers in 15 rules that stock
 blocks break too (V2.M3.AUX.2 to V7.M8.AUX.2, spacing on M1, M4 and M5, LIG.S.4-5, V0.S.1, V1.S.4 and GATE.ACTIVE.S.4),
 which it does not judge. The deck ran on 60 of the die's 300 windows of 10 um, as sign-off does for a die of this size,
 so four fifths of the die were not checked.
 
 For LVS, sign-off holds each cell's layout to its library's and traces the GDS's metal and vias to every pin, supplies
-included, for opens, shorts, port labels and n-wells without a tap. It extracts no device. On route-6 it found no open
+included, for opens, shorts, port labels and n-wells without a tap. It extracts no device. Route-7 passes it as well.
+On route-6 it found no open
 among 72,721 nets, no short, and all 636 ports labelled. The memories have no layout and are checked as black boxes
 through their LEF pins.
 
@@ -218,9 +223,9 @@ Every port is registered, so the arcs of the block's Liberty models do not pass 
 Status
 ------
 
-The block is not signed off. Release 1.0 is route-6, built by make from an empty build folder, with ``signoff run``
-repeated at commit 4d6e9f7 after the clock-pin driver of the SDC went back to the specification's BUFx4: ``SIGNOFF
-OPEN``, 27 checks passed. The open item is the clock slew, 16 of 8,060 clock pins over 60 ps at TT (worst 77.8 ps).
-Setup (+13.2 ps at SS) and hold (+2.9 ps at FF) are met, both estimates. The ECO revision has no layout yet, because
-the ECO's detailed route stops at 12 to 14 markers at the new cells, so only its sources, bench and mutants can be handed
-over. Every open item is listed with its figure in ``signoff/pending``.
+The block is not signed off. Release 1.0 is route-7, built by ``make signoff`` from an empty build folder, with its
+repair stage and everything after it run again at commit 461f9d1 after three fixes to that stage: ``SIGNOFF FAIL``,
+26 checks passed. Setup misses by 2.8 ps at SS on one endpoint of the reply hash's P1 compare, and 16 of 8,060 clock
+pins are over 60 ps at TT (worst 77.2 ps). Hold is met (+4.6 ps at FF, an estimate). The ECO revision has no layout
+yet, because its timing stage is unfinished, so only its sources, bench and mutants can be handed over. Every open
+item is listed with its figure in ``signoff/pending``.

@@ -217,9 +217,9 @@ The SDC limits the slew on every clock pin of both trees to 60 ps, the sign-off 
 it at SS. With the larger gates alone (run route-3) 223 tree pins were still over 60 ps at SS after extraction, up to
 129 ps, on the feeds of the macro buffers, the branches of the window's entry gates and some level nets, because the
 wire alone was too long. Repeaters added after the tree cleared the estimate but doubled the skew (route-4, stopped at
-the tree), so the builder now places its buffers at most 40 um apart. The stronger macro buffers and the driver sizing (runs/cts-2.rst) took the estimate from 99.9 to 88.4 ps, and
-the release layout (route-6) still has 51 tree pins over 60 ps at SS after extraction, up to 105.6 ps, and 16 clock
-pins over 60 ps at TT. The rest sits in the level nets, which the builder ends with up to 15 sinks over as much as
+the tree), so the builder now places its buffers at most 40 um apart. The stronger macro buffers and the driver
+sizing (runs/cts-2.rst) took the estimate from 99.9 to 88.4 ps, and the release layout (route-7) still has 61 tree
+pins over 60 ps at SS after extraction, up to 100.0 ps, and 16 clock pins over 60 ps at TT. The rest sits in the level nets, which the builder ends with up to 15 sinks over as much as
 50 um. The clock-tree check reads the slew at every pin of both trees at SS and FF in both modes and fails where one
 is over.
 

@@ -33,7 +33,6 @@ layout.
    * - route-6, 6
      - detailed route in rounds of eight iterations, the nets under markers routed again after each round
      - 29 cells added, 0 moved; 14 markers after rounds 1, 2 and 3 (stopped)
-
    * - route-6, 7
      - the way gates go to open spots as well, three free sites beside every new cell
      - 26 cells added, 0 moved; 12 markers after the first round (stopped), at the control flop and in the channel of
@@ -51,6 +50,72 @@ The markers of the sixth attempt are M2 shorts and end-of-line keep-outs at the 
 The scan flops and several gates of the kit have pins and obstructions on M2, the layer that the base's routing
 already fills over those sites. Routing the base nets under the markers again did not clear them, which points to pin
 access: a new cell placed right against a base cell's pin leaves that pin no M2 access that misses the new cell's
-shapes. The next attempt should clear M2 under each new cell before the route (rip up every base net with M2 wires
-over the new cells' footprints) and keep the new cells at least one cell width away from base cells with M2 pins. The
-ECO revision's sign-off configuration and every check that needs its layout stay open in signoff/pending.
+shapes. The next attempt therefore cleared the wires around each new cell before the route.
+
+Routing the nets around the patch
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - base, attempt
+     - change
+     - result
+   * - route-6, 8
+     - every net with a wire within 2 um of a new cell loses it too (1,393 nets, 66 of them changed by the patch)
+     - 0 markers after the first round, but the finishing stage stopped: ``1295 signal nets have no routed wire``
+   * - route-6, 9
+     - the global router routes the whole block and only the nets without wires keep its guides
+     - 1,393 nets routed again, 0 markers after four iterations; setup -80.9 ps and TNS -26.1 ns after extraction,
+       hold -1.5 ps at FF
+
+Attempt 8 showed what had gone wrong in attempts 6 and 7 as well. The incremental global router takes up only the
+nets whose connections change, so the base nets that had lost their wires got no guides, and the detailed router
+left them unrouted. Attempt 9 runs the global router on the whole block instead (about two minutes) and clears the
+guides of every net that still has wires, so only the cleared nets are routed in detail. The same routine now also
+serves the repair stage of the base (flow/reroute.tcl).
+
+Timing of the routed patch
+--------------------------
+
+With every net routed, the patch is 80.9 ps short at SS. The worst path starts at way 0's ``lookup_orientation``
+register, runs through the new XOR and AO21 into the table hit, and ends at the key registers of the refresh queue.
+The way channel's registers are clocked 81 ps later than the refresh queue (374 against 293 ps of insertion), and the
+base path had 46 ps to spare, so the two new gates (81 ps with the load of the XOR on the register) do not fit. The
+flow's estimate had shown -24.4 ps before, because the unrouted nets of attempt 8 counted as ideal wires. Hold is
+1.5 ps short at a scan input and under 2 ps at eight SRAM write-data pins, beside the rerouted nets.
+
+The ECO's timing stage (flow/eco_timing.tcl) now works on the routed, extracted patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step, trial on attempt 9's database
+     - result
+   * - SLVT twins for the cells of the worst path, path by path (the first trial picked the worst path of the
+       first path group, which met timing, and swapped nothing)
+     - 32 cells, touched paths from -80.9 to -31.4 ps
+   * - the next larger drive for each cell of the worst path, at most two steps, kept only where the path gets
+       faster, first without a room check
+     - 29 cells, +2.3 ps in the estimate; two steps without the speed check had given -37.5 ps
+   * - delay cells at the hold endpoints, legalized and routed with the sized cells (2 um around each)
+     - 9 cells; after extraction -162.5 ps at a memory write-data pin, whose delay cell had been put at the
+       memory's origin and drove 15 fF, and way 1's match register 20.6 ps short, after 3,620 nets were routed again
+   * - sizes only where the larger cell fits in its own row (0 base cells moved), delay cells at the pin, only the
+       nets within 0.5 um routed again
+     - 24 cells sized, 9 delay cells, 1,252 nets; four M4 end-of-line markers in the refresh queue, where sized cells
+       abutted their neighbours, stayed through three rounds at 2 um around them and two at 2 and 4 um
+   * - sizes only with the flow's free site beside the cell
+     - 15 cells sized, -11.0 ps in the estimate, 979 nets; four M4 end-of-line markers at another spot of the band
+       after the first round
+   * - the first pass of the route with the base's 64 iterations instead of 8
+     - 63 markers after it (stopped); taken back
+
+So on route-6 the patch itself now places and routes clean within the limits (26 cells added, 0 moved), but the
+timing stage still misses setup by about 11 ps in its estimate and the route of its sized and delay cells leaves
+four markers, so the ECO revision has no finished layout yet. The next steps are to move the new hit gates
+from the way channels' late clock to a point where the table hit has more room, or to take the orientation from
+a register on the band's earlier clock, and to give the sized cells of the band the routing room of the new ones.
+The ECO steps of the release run (route-7) have not been run with these changes yet, and every ECO check that needs
+the layout stays open in signoff/pending.
+

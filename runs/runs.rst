@@ -8,7 +8,8 @@ the routed runs is from extracted parasitics, and their DRC figure is the router
 passed both). The pictures ``adamite_fld_place.png`` and ``adamite_fld_congestion.png`` are written by
 ``flow/pictures.py`` from the last run's report (``make flow-report``) and show place-4. ``adamite_fld_layout.png``
 is the final layout of route-5 (macros by way and bank, way channels, cell density and pins by edge), written by
-``flow/layout_dump.tcl`` and ``flow/layout_picture.py`` (``make flow-picture``).
+``flow/layout_dump.tcl`` and ``flow/layout_picture.py`` (``make flow-picture``); route-6 and route-7 have the
+same floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +113,6 @@ is the final layout of route-5 (macros by way and bank, way channels, cell densi
      - 63,628
      - 75,339
      - 16,984 (61%)
-
-Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count, without taps and fill. The design area counts standard cells and macros.
    * - route-3
      - 49c64ef; ``synth -nofsm``, clock gates ICGx4, delay cells for hold
      - extracted final database (no sign-off run)
@@ -158,14 +157,30 @@ Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed
      - 64,514
      - 71,985
      - 16,917 (61%)
+   * - route-7
+     - 49c64ef; make signoff from an empty build folder at cf8db9a, repair stage rerun at 461f9d1 after three
+       failures (runs/route-7.rst); BUFx4 clock-port driver
+     - GDS, views, whole sign-off run (``SIGNOFF FAIL``: slack; open: clocks)
+     - -2.8 (-44.4 before the repair)
+     - -0.003
+     - +4.6
+     - 0
+     - 0
+     - 64,514
+     - 72,001
+     - 16,921 (61%)
    * - eco-1
      - ECO patch on route-5 and route-6
-     - ECO detailed route, stopped at 14 markers
+     - ECO detailed route, stopped at 12 to 14 markers (attempts 1 to 7); routed clean from attempt 9, ECO timing
+       stage stopped at 4 markers
+     - -80.9 before the ECO timing stage (attempt 9)
+     - -26.1
+     - -1.5
      -
+     - 0 (patch), 4 (timing stage)
      -
+     - 26 cells added, 0 moved
      -
-     -
-     - 14
-     -
-     - 29 cells added, 0 moved
-     - 
+
+Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,
+without taps and fill. The design area counts standard cells and macros.

@@ -9,70 +9,77 @@ credits on their own 1.0 GHz clock. The block is built flat in ASAP7 with the pr
 
 ![Routed layout of adamite_fld](runs/adamite_fld_layout.png)
 
-The picture is the final layout of run route-5, drawn by `make flow-picture` (route-6 has the same floorplan): the
-eight pin-table macros by way and bank with their pin edges (dark) facing the way channels, the issued and returned
-counter memories on the south edge, the standard-cell density in green, and the pins by edge.
+The picture is the final layout of run route-5, drawn by `make flow-picture` (route-6 and route-7 have the same
+floorplan): the eight pin-table macros by way and bank with their pin edges (dark) facing the way channels, the
+issued and returned counter memories on the south edge, the standard-cell density in green, and the pins by edge.
 
 ## Status
 
-The design is not signed off. Release 1.0 goes out from the best routed database, route-6, with these items open:
+The design is not signed off. Release 1.0 goes out from route-7, the layout that `make signoff` builds from the
+release commit, with these items open:
 
-- Clock slew. 16 of 8,060 clock pins are over sign-off's 60 ps at TT (worst 77.8 ps), and the project's clock-tree
-  check finds 51 tree pins over the SDC's 60 ps at SS (worst 105.6 ps). The tree's level nets of up to 15 sinks span up
-  to 50 um. Three attempts (repeaters after the tree in route-4, buffer spacing in route-5, stronger memory clock
+- Setup. One of 16,952 endpoints misses by 2.8 ps at SS, in the reply hash's P1 endpoint compare. Every cell of the
+  path is SLVT already and its last gate drives 10.6 fF of wire; the repair stage has no sizing pass after its own
+  reroute (runs/route-7.rst). Route-6, built with a stronger clock-port driver than the specification's BUFx4, met
+  setup by 13.2 ps.
+- Clock slew. 16 of 8,060 clock pins are over sign-off's 60 ps at TT (worst 77.2 ps), and the project's clock-tree
+  check finds 61 tree pins over the SDC's 60 ps at SS (worst 100.0 ps). The tree's level nets of up to 15 sinks span
+  up to 50 um. Three attempts (repeaters after the tree in route-4, buffer spacing in route-5, stronger memory clock
   buffers and driver sizing in route-6, with the trials of runs/cts-2.rst) reduced but did not remove the excess.
-- ECO revision. The patch, its bench and mutants, its sign-off configuration and the ECO script are in place, but on
-  route-6 the ECO's detailed route stops at 12 to 14 markers at the new cells (runs/eco-1.rst), so the ECO revision has no
-  layout, views or sign-off run.
+- ECO revision. The patch, its bench and mutants, its sign-off configuration and the ECO scripts are in place. On
+  route-6 the patch now places and routes clean (26 cells added, 0 moved), but the ECO's timing stage still misses
+  setup by about 11 ps in its estimate and the route of its sized and delay cells leaves four markers
+  (runs/eco-1.rst), so the ECO revision has no finished layout, views or sign-off run.
 
-Route-6 was built by `make signoff` from a clean checkout with an empty build folder (commit cceceba). Its SDC then
-drove the clock pins with a BUFx12f, which signoff's sdc check rejected, so the driver went back to the
-specification's BUFx4 and `signoff run --record` was repeated on route-6's layout at commit 4d6e9f7: `SIGNOFF OPEN`,
-27 checks passed, clocks open. runs/signoff.csv holds that run's figures. Every other check passes, among them setup
-and hold at every corner and mode, equivalence, the rtl comparison, crossings, DRC, LVS, the power grid and static IR
-drop, the bench, coverage and mutants; so do the project's scan flush of all 17 chains, four-state reset simulation,
-port register skew, SLVT share, utilization and floorplan and scan checks. Each open item stands in `signoff/pending`
-with its figure. Because the layout was built before the SDC fix, route-6 is not one clean run of the release commit.
+Route-7 is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder, started at commit
+cf8db9a. The stages up to detailed routing ran once. The repair stage on extracted parasitics then failed three
+times (a router stop on a pin without access that emptied the database, then a short beside a new buffer), and after
+each fix `make signoff` was run again in the same folder, which reran only the repair stage and what follows it,
+the last time at commit 461f9d1. runs/signoff.csv holds that run's figures: `SIGNOFF FAIL`, 26 checks passed,
+slack failed and clocks open. Every other check passes, among them hold at every corner and mode, equivalence, the
+rtl comparison, crossings, DRC, LVS, the power grid and static IR drop, the bench, coverage and mutants; so do the
+project's scan flush of all 17 chains, four-state reset simulation, port register skew, SLVT share, utilization and
+floorplan and scan checks. Each open item stands in `signoff/pending` with its figure.
 
 | item | state |
 |---|---|
 | specification, review table, Murphi models | written; both models pass (`make model`, about four minutes) |
 | RTL | complete and frozen at 49c64ef, `IT_ENTRIES` = 64 (runs/synth-1.rst) |
 | testbench | twelve runs pass, three of them from a random start (seeds 9, 23, 11); mutants 29 of 30; coverage 100% of lines and 99.6% of branches |
-| layout | route-6: GDS and views, 0 router violations, setup +13.2 ps and hold +2.9 ps after extraction |
-| `signoff run` in full | route-6 at 4d6e9f7: `SIGNOFF OPEN`, 27 passed; clock-pin slew open |
-| ECO revision | patched bench and mutants pass; no layout (detailed route stops at 12 to 14 markers) |
+| layout | route-7: GDS and views, 0 router violations, setup -2.8 ps and hold +4.6 ps after extraction |
+| `signoff run` in full | route-7 at 461f9d1: `SIGNOFF FAIL`, 26 passed; setup failed by 2.8 ps, clock-pin slew open |
+| ECO revision | patched bench and mutants pass; patch routes clean on route-6, timing stage unfinished; no layout |
 
 The design is one flat level, so no flat timing across a hierarchy is needed. One mutant survives in every draw: a
 read enable of the returned-counter memory stuck at 1, which changes only which reads are made and never an output,
 so no test at the ports can catch it. In the ECO draw a second one, a `cancel` term of the bank sequencer stuck at 1,
 is reported as a survivor when signoff's own proof of it times out; an equivalence proof of the sequencer module in
-Yosys, run outside the project's scripts, found that it changes no output or register. The power and IR figures and every path through an SRAM rest on the SRAMs'
-typical-only views, so they are estimates.
+Yosys, run outside the project's scripts, found that it changes no output or register. The power and IR figures and
+every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
 
 ## Targets
 
-Figures are from route-6 with `signoff run` at commit 4d6e9f7 (RTL 49c64ef), or from a bench run (`+test=NAME`).
+Figures are from route-7 with `signoff run` at commit 461f9d1 (RTL 49c64ef), or from a bench run (`+test=NAME`).
 Timing is sign-off's, from extracted parasitics with 5% OCV. The ECO revision has no layout, so it has no column.
 
-| target | limit | base revision (route-6) | source |
+| target | limit | base revision (route-7) | source |
 |---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C, 5% OCV | met, WNS +13.2 ps (estimate) | `signoff run`, slack |
-| hold | met at SS and FF | met, +2.9 ps at FF (estimate) | `signoff run`, slack |
+| core clock | 833 ps at SS, 0.63 V, 100 C, 5% OCV | not met, WNS -2.8 ps on 1 of 16,952 endpoints (estimate) | `signoff run`, slack |
+| hold | met at SS and FF | met, +4.6 ps at FF (estimate) | `signoff run`, slack |
 | throughput | one result per cycle | 100% | `+test=workload` |
 | latency | fixed, at most 11 cycles | 10 cycles, spread 0 | `+test=workload` |
-| SLVT cells | at most 25% | 13.5% of 71,985 cells | `scripts/check_slvt.tcl` |
-| outline | rectangle, height to width 1.3, 53% starting utilization | core 145.584 by 190.08 um (frozen), 1.306, 53.2% at the start | `scripts/check_utilization.tcl` |
-| west request inputs | 333 ps input delay | met; port registers within 23.6 ps of the mean clock arrival (30 ps allowed) | `signoff run`, `scripts/check_port_skew.tcl` |
+| SLVT cells | at most 25% | 13.5% of 72,001 cells | `scripts/check_slvt.tcl` |
+| outline | rectangle, height to width 1.3, 53% starting utilization | core 145.584 by 190.08 um (frozen), 1.306, 53.25% at the start | `scripts/check_utilization.tcl` |
+| west request inputs | 333 ps input delay | met; port registers within 22.4 ps of the mean clock arrival (30 ps allowed) | `signoff run`, `scripts/check_port_skew.tcl` |
 | east result outputs | 417 ps output delay | met | `signoff run` |
 | south credit inputs | 450 ps input delay | met | `signoff run` |
 | signal routing layers | M1 to M7 | M2 to M7 | `signoff run`, routing |
 | global-routing overflow | none on any layer | 0 | flow, 7_1_groute |
-| static IR drop | 3% per rail | VDD 1.78%, VSS 1.74% (estimate) | `signoff run`, ir |
-| cells | about 50,000 placed (first estimate), corrected to about 72,000 in doc/plan.rst | 71,985 placed (64,514 after synthesis) | `scripts/check_slvt.tcl` |
-| clock slew | 60 ps at TT (sign-off), 60 ps on every tree pin at SS (SDC) | 77.8 ps at TT on 16 pins; 105.6 ps at SS on 51 tree pins (not met) | `signoff run`, `scripts/check_clock_tree.tcl` |
+| static IR drop | 3% per rail | 1.78% (estimate) | `signoff run`, ir |
+| cells | about 50,000 placed (first estimate), corrected to about 72,000 in doc/plan.rst | 72,001 placed (64,514 after synthesis) | `signoff run`, size |
+| clock slew | 60 ps at TT (sign-off), 60 ps on every tree pin at SS (SDC) | 77.2 ps at TT on 16 pins; 100.0 ps at SS on 61 tree pins (not met) | `signoff run`, `scripts/check_clock_tree.tcl` |
 | data slew | 320 ps | met | `signoff run`, electrical |
-| ECO | at most 80 cells added, 150 moved | 26 added, 0 moved in the last attempt, not routed (not met) | runs/eco-1.rst |
+| ECO | at most 80 cells added, 150 moved | patch: 26 added, 0 moved on route-6; timing stage unfinished (not met) | runs/eco-1.rst |
 
 ## Using it
 
