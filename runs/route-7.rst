@@ -108,5 +108,8 @@ check finds 61 tree pins over 60 ps at SS (worst 100.0 ps at ``clkbuf_leaf_82_co
 The setup miss is the P1 endpoint compare of the reply hash. Every cell of the path is SLVT already, and its last
 gate, an AND3x1, drives 10.6 fF of wire to the register. The repair stage sizes before its own reroute and has no
 pass after it, so what the reroute takes back stays. The next step is a last sizing pass on the routed, extracted
-database, with the room check and local reroute that the ECO's timing stage has (flow/eco_timing.tcl). The
-miss stands in signoff/pending with its figure, as does the clock slew.
+database, with the room check and local reroute that the ECO's timing stage has (flow/eco_timing.tcl). A trial of
+that sizing loop on route-7's final database, with the fillers removed and the extracted parasitics, sized three
+cells of the path where they fit in place (AND3x1 to AND3x2, AO221x1 to AO221x2, INVx2 to INVx3) and took the worst
+path from -2.8 to +4.9 ps in that estimate; it was not rerouted or extracted again. The miss stands in
+signoff/pending with its figure, as does the clock slew.
