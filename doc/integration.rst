@@ -189,7 +189,7 @@ The ECO script may add at most 80 cells and move at most 150. It keeps the clock
 its two new flops join existing ungated ``core_clk`` leaves and two existing scan chains. Those two chains are one flop
 longer than in the base, so scan patterns are made for each revision. On route-6 the
 script adds 26 cells, moves none and routes clean, but its timing stage still misses setup by about 11 ps in its
-estimate and leaves four router markers (runs/eco-1.rst).
+estimate and leaves four router markers, and on route-7 the patch's own route leaves three (runs/eco-1.rst).
 
 Physical verification
 ---------------------

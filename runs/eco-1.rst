@@ -116,8 +116,13 @@ timing stage still misses setup by about 11 ps in its estimate and the route of 
 four markers, so the ECO revision has no finished layout yet. The next steps are to move the new hit gates
 from the way channels' late clock to a point where the table hit has more room, or to take the orientation from
 a register on the band's earlier clock, and to give the sized cells of the band the routing room of the new ones.
-In the release run (route-7) the ECO's first run placed the patch with 26 cells added and 0 moved, left 3 markers
-after the first round of its route and stopped on a pin without access (DRT-1231) in the second, which makes it run
-again with that pin's net listed. Its ECO steps had not finished when this record was written, and every ECO check
-that needs the layout stays open in signoff/pending.
+In the release run (route-7) the ECO placed the patch with 26 cells added and 0 moved. Its first run left 3 markers
+after the first round of the route and stopped on a pin without access (DRT-1231) in the second. Run again with that
+pin's net listed, it left the same three M2 end-of-line markers through three rounds (188, 511 and 900 nets routed again)::
+
+   violation type: Lef58EolKeepOut
+       srcs: net:_043987_ net:net11175
+       bbox = (87.7640, 37.0260) - (87.7900, 37.0440) on Layer M2
+
+So route-7 has no ECO layout either, and every ECO check that needs the layout stays open in signoff/pending.
 

@@ -29,7 +29,8 @@ release commit, with these items open:
 - ECO revision. The patch, its bench and mutants, its sign-off configuration and the ECO scripts are in place. On
   route-6 the patch now places and routes clean (26 cells added, 0 moved), but the ECO's timing stage still misses
   setup by about 11 ps in its estimate and the route of its sized and delay cells leaves four markers
-  (runs/eco-1.rst), so the ECO revision has no finished layout, views or sign-off run.
+  (runs/eco-1.rst). On route-7 the patch's own route left three markers. So the ECO revision has no finished
+  layout, views or sign-off run.
 
 Route-7 is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder, started at commit
 cf8db9a. The stages up to detailed routing ran once. The repair stage on extracted parasitics then failed three
