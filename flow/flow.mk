@@ -38,7 +38,7 @@ INPUTS_7_1_groute := $(FLOW_DIR)/6_cts.odb flow/route_global.tcl $(FLOW_SDC) $(F
 INPUTS_7_2_route := $(FLOW_DIR)/7_1_groute.odb flow/route_detail.tcl $(FLOW_OPENROAD) $(FLOW_LATE)
 INPUTS_7_2_extract := $(FLOW_DIR)/7_2_route.odb flow/route_extract.tcl $(FLOW_OPENROAD) $(FLOW_LATE)
 INPUTS_7_3_repair := $(FLOW_DIR)/7_2_route.odb $(FLOW_DIR)/7_2_route.spef flow/route_repair.tcl flow/reroute.tcl \
-  $(FLOW_SDC) $(FLOW_OPENROAD) $(FLOW_LATE)
+  flow/sizing.tcl $(FLOW_SDC) $(FLOW_OPENROAD) $(FLOW_LATE)
 INPUTS_7_4_size := $(FLOW_DIR)/7_3_repair.odb $(FLOW_DIR)/7_3_repair.spef flow/route_size.tcl flow/sizing.tcl \
   flow/reroute.tcl $(FLOW_SDC) $(FLOW_OPENROAD) $(FLOW_LATE)
 INPUTS_8_final := $(FLOW_DIR)/7_4_size.odb flow/final.tcl $(FLOW_SDC) $(FLOW_OPENROAD) $(FLOW_LATE)

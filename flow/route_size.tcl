@@ -36,6 +36,17 @@ set resized [size_worst_paths $size_target_ps 40 $size_steps]
 add_to_report puts "[llength $resized] cells sized up: [join [lmap inst $resized {$inst getName}] {, }]"
 report_slack "sized, before the reroute"
 
+# Hold by slower threshold voltage
+# The reroute at the end of the repair stage took route-8's scan input p5_key_reply_q[49]/SI from +0.5 to -0.2 ps
+# at FF. A threshold-voltage step keeps the footprint and the wires, so it needs no reroute and the extracted
+# figure stands.
+set size_hold_margin_ps 1.0
+set size_hold_setup_room_ps 10
+lassign [slow_hold_paths $size_hold_margin_ps $size_hold_setup_room_ps] hold_ends hold_swaps
+add_to_report puts "hold: [llength $hold_ends] endpoints under $size_hold_margin_ps ps at ff,\
+  [llength $hold_swaps] threshold-voltage steps: [join $hold_swaps {, }]"
+report_slack "threshold voltage stepped for hold"
+
 if {[llength $resized]} {
   legalize_new_cells {} $resized
   route_new_cells $resized 7_4_size $out/7_4_size_blocked.txt 0.5 3

@@ -128,3 +128,50 @@ proc size_worst_paths {target_ps rounds max_steps} {
   }
   return [dict keys $steps]
 }
+
+# Hold misses worked off by slower threshold voltage
+# A cell on a short path that takes the next slower threshold voltage (SLVT to LVT, LVT to RVT) keeps its footprint
+# and its wires, so nothing is rerouted. Each step takes one cell of the worst hold path to an endpoint under
+# margin_ps at FF, where the worst setup path through that cell keeps setup_room_ps at SS. Returns the endpoints
+# found and the cells swapped.
+proc worst_through {min_max pin corner} {
+  set ends [find_timing_paths -through $pin -path_delay $min_max -group_path_count 1 -scenes $corner]
+  if {![llength $ends]} { return 1e9 }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc slow_hold_paths {margin_ps setup_room_ps} {
+  global report_corner
+  set hold_ends {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -scenes ff] {
+    if {[$end slack] * 1e12 >= $margin_ps} continue
+    set iterm [sta::sta_to_db_pin [lindex [[$end path] pins] 0]]
+    if {$iterm ne "NULL"} { lappend hold_ends $iterm }
+  }
+  set swaps {}
+  foreach iterm $hold_ends {
+    set end_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    for {set step 0} {$step < 8} {incr step} {
+      set ends [find_timing_paths -to $end_pin -path_delay min -group_path_count 1 -scenes ff]
+      if {![llength $ends] || [[lindex $ends 0] slack] * 1e12 >= $margin_ps} break
+      set pins [[[lindex $ends 0] path] pins]
+      set swapped 0
+      foreach pin [lrange $pins 1 end] {
+        set cell_iterm [sta::sta_to_db_pin $pin]
+        if {$cell_iterm eq "NULL"} break
+        set inst [$cell_iterm getInst]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} break
+        if {![$cell_iterm isOutputSignal]} continue
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> stem vt]} continue
+        set slower [[ord::get_db] findMaster ${stem}[expr {$vt eq "SL" ? "L" : "R"}]]
+        if {$slower eq "NULL" || [worst_through max $pin $report_corner] < $setup_room_ps} continue
+        $inst swapMaster $slower
+        lappend swaps [$inst getName]
+        set swapped 1
+        break
+      }
+      if {!$swapped} break
+    }
+  }
+  return [list $hold_ends $swaps]
+}
