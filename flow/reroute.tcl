@@ -131,8 +131,67 @@ proc window {x0 y0 x1 y1 margin} {
 set reroute_clear_um 2.0
 set reroute_round_iterations 8
 
-proc route_in_rounds {name first_iterations rounds blocked_file} {
-  global block out dbu reroute_clear_um reroute_round_iterations
+# Cells beside a stubborn marker
+# In the repair stage of route-9 one M3 spacing marker between a two-pin net and a VDD via stack of the grid stayed
+# through three rounds, because the net's driver pin stood beside the stack and every reroute took the same access.
+# From the round given, each cell with a pin on a marker's signal net, whose box lies within a micron of the marker,
+# moves to the nearest free place in its row, up to nudge_sites sites either way, once. Returns the cells moved.
+set nudge_sites 4
+
+proc nudge_cells {text} {
+  global block dbu nudge_sites nudged_cells
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core [$block getCoreArea]
+  set moved {}
+  foreach {all sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    set marker_x [expr {round(($x0 + $x1) / 2 * $dbu)}]
+    set marker_y [expr {round(($y0 + $y1) / 2 * $dbu)}]
+    foreach {all net_name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $nudged_cells [$inst getName]]} continue
+        set box [$inst getBBox]
+        if {$marker_x < [$box xMin] - $dbu || $marker_x > [$box xMax] + $dbu
+            || $marker_y < [$box yMin] - $dbu || $marker_y > [$box yMax] + $dbu} continue
+        set row {}
+        foreach other [$block getInsts] {
+          set other_box [$other getBBox]
+          if {$other ne $inst && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            lappend row [list [$other_box xMin] [$other_box xMax]]
+          }
+        }
+        set shifts {}
+        for {set step 1} {$step <= $nudge_sites} {incr step} { lappend shifts $step -$step }
+        foreach shift $shifts {
+          set new_x0 [expr {[$box xMin] + $shift * $site}]
+          set new_x1 [expr {[$box xMax] + $shift * $site}]
+          if {$new_x0 < [$core xMin] || $new_x1 > [$core xMax]} continue
+          set free 1
+          foreach span $row {
+            if {[lindex $span 0] < $new_x1 && [lindex $span 1] > $new_x0} {
+              set free 0
+              break
+            }
+          }
+          if {!$free} continue
+          lassign [$inst getLocation] x y
+          $inst setLocation [expr {$x + $shift * $site}] $y
+          dict set nudged_cells [$inst getName] $shift
+          lappend moved $inst
+          break
+        }
+      }
+    }
+  }
+  return $moved
+}
+
+proc route_in_rounds {name first_iterations rounds blocked_file {nudge_from 0}} {
+  global block out dbu reroute_clear_um reroute_round_iterations nudged_cells
+  set nudged_cells {}
   set clear [expr {round($reroute_clear_um * $dbu)}]
   set iterations $first_iterations
   for {set round 1} {1} {incr round} {
@@ -170,6 +229,19 @@ proc route_in_rounds {name first_iterations rounds blocked_file} {
         [expr {round($y1 * $dbu)}] $margin]
     }
     foreach net [nets_near $windows] { dict set nets [$net getName] $net }
+    if {$nudge_from && $round >= $nudge_from} {
+      set moved [nudge_cells $text]
+      foreach inst $moved {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {[signal_net $net]} { dict set nets [$net getName] $net }
+        }
+      }
+      if {[llength $moved]} {
+        add_to_report puts "  [llength $moved] cells beside the markers moved: [join [lmap inst $moved {
+          format "%s by %d sites" [$inst getName] [dict get $nudged_cells [$inst getName]] }] {, }]"
+      }
+    }
     add_to_report puts "  [dict size $nets] nets at and around the markers routed again"
     unroute [dict values $nets]
     route_unwired_nets $out/${name}_congestion.rpt

@@ -293,8 +293,9 @@ set touched [dict merge $touched [read_nets $blocked_file] $split_nets]
 set rerouted [route_globally [dict values $touched]]
 
 # Detailed route, then rounds on the markers that it leaves (flow/reroute.tcl)
-set repair_route_rounds 3
-route_in_rounds 7_3_repair $route_iterations $repair_route_rounds $blocked_file
+set repair_route_rounds 4
+set repair_nudge_round 2
+route_in_rounds 7_3_repair $route_iterations $repair_route_rounds $blocked_file $repair_nudge_round
 check_antennas -report_file $out/7_3_antennas.rpt
 
 set markers 0
@@ -304,7 +305,10 @@ if {[file exists $out/7_3_repair_drc.rpt]} {
   close $drc
 }
 
-if {$markers} { error "$markers router violations left after repair" }
+if {$markers} {
+  write_db $out/7_3_repair_markers.odb
+  error "$markers router violations left after repair, layout in $out/7_3_repair_markers.odb"
+}
 
 # Database first, since extraction drops the router's patches
 write_db $out/7_3_repair.odb

@@ -153,3 +153,32 @@ On route-7's placement, in the stage's own estimate at SS:
 In route-7 the estimate read 11 ps under the extracted slew at the worst pin, so the mend target sits that far under the SDC's
 60 ps. The level nets that are still over it after three passes have long wires to a few far loads, where a twin
 beside the driver adds little. The routed result is in runs/route-8.rst.
+
+Fifth and sixth attempts: a lower mend target, and twins after routing
+----------------------------------------------------------------------
+
+Route-8's extraction left 5 tree pins over 60 ps at SS, all loads of one level net of the register tree,
+``clknet_4_1_0_core_clk_regs``: a BUFx12 at (49, 16) um driving 13 leaf buffers spread over 25 by 32 um, 65.8 ps at
+``clkbuf_leaf_127_core_clk_regs/A``. Read on route-8's final database, the clock-tree stage's estimate (M5 wire
+values) gives that pin 49.4 ps, just under the 50 ps mend target, so the mend never saw the net. Over the 138 tree
+pins above 40 ps in the extraction the estimate reads 4.4 ps low on average, but 16 to 17 ps low on this net and on
+the first level of one window entry's gated tree (56.3 against 39.4 ps). The SPEF gives the level net 2,919 ohm of
+wire and via resistance for 12.9 fF, where 75 um of M5 wire with that capacitance would have 1,450 ohm.
+
+Fifth attempt, on route-8's placement at four threads: the mend target at 45 ps instead of 50. Three passes made 36
+splits, 9 moves and 3 repeaters, and were still splitting in the third. The estimated skew at SS rose from 87.8 to
+93.8 ps, the mean arrival from 350.1 to 362.8 ps, and the worst estimated slew went up, from 58.6 to 60.9 ps at a new
+twin's input, because every twin adds a load to the net above it. It was not routed.
+
+Sixth attempt, on route-8's routed database at four threads: the repair stage read the extracted slew at every
+tree pin and gave each net with a pin over 57 ps a twin beside its driver for the far half of the loads. It split
+the level net above and the net of the sequencer choose gates (59.4 ps). The moved arrivals then put 60 endpoints
+under the hold margin at FF, which took 98 threshold-voltage steps and 87 hold buffers (route-8's repair: 3 steps and
+2 buffers), and the detailed route stood at 17 markers from its sixth to its sixteenth iteration, when the run was
+stopped. The clock part was dropped; the same step, for data nets only, is in the repair stage (runs/route-9.rst).
+
+So after three kinds of change (mending in the estimate at two targets, and twins after routing), the clock-tree
+slew at SS stays a listed miss at route-8's 65.8 ps. Its cause is the gap between the M5 wire values of the
+clock-tree stage and the resistance of the routed level nets. The fitted clock values of
+runs/correlation-1.rst (0.0250 kohm/um, 0.1886 fF/um) would move the estimate toward the extraction; they were not
+tried, because a new tree changes every later stage and the release run could not wait for it.
