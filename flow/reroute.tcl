@@ -133,13 +133,17 @@ set reroute_round_iterations 8
 
 # Cells beside a stubborn marker
 # In the repair stage of route-9 one M3 spacing marker between a two-pin net and a VDD via stack of the grid stayed
-# through three rounds, because the net's driver pin stood beside the stack and every reroute took the same access.
-# From the round given, each cell with a pin on a marker's signal net, whose box lies within a micron of the marker,
-# moves to the nearest free place in its row, up to nudge_sites sites either way, once. Returns the cells moved.
+# through three rounds: the net had been legal before the stage, and every reroute took the same access beside the
+# stack. From the round given, each cell with a pin on a marker's signal net, whose box lies within a micron of the
+# marker, moves in its row: back to its place before the stage (home_places) where that is free, and otherwise to
+# the nearest free place that takes its pin away from the marker, a further site each round, up to nudge_sites in
+# all. Returns the
+# cells moved.
 set nudge_sites 4
+set home_places {}
 
 proc nudge_cells {text} {
-  global block dbu nudge_sites nudged_cells
+  global block dbu nudge_sites nudged_cells home_places
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set core [$block getCoreArea]
   set moved {}
@@ -152,7 +156,8 @@ proc nudge_cells {text} {
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $nudged_cells [$inst getName]]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || $inst in $moved} continue
         set box [$inst getBBox]
         if {$marker_x < [$box xMin] - $dbu || $marker_x > [$box xMax] + $dbu
             || $marker_y < [$box yMin] - $dbu || $marker_y > [$box yMax] + $dbu} continue
@@ -163,9 +168,18 @@ proc nudge_cells {text} {
             lappend row [list [$other_box xMin] [$other_box xMax]]
           }
         }
-        set shifts {}
-        for {set step 1} {$step <= $nudge_sites} {incr step} { lappend shifts $step -$step }
-        foreach shift $shifts {
+        lassign [$inst getLocation] x y
+        set candidates {}
+        if {[dict exists $home_places $name] && [lindex [dict get $home_places $name] 1] == $y
+            && [lindex [dict get $home_places $name] 0] != $x} {
+          lappend candidates [expr {([lindex [dict get $home_places $name] 0] - $x) / $site}]
+        }
+        set away [expr {[lindex [$iterm getAvgXY] 1] >= $marker_x ? 1 : -1}]
+        set done [expr {[dict exists $nudged_cells $name] ? abs([dict get $nudged_cells $name]) : 0}]
+        for {set step [expr {$done + 1}]} {$step <= $nudge_sites} {incr step} {
+          lappend candidates [expr {$away * ($step - $done)}]
+        }
+        foreach shift $candidates {
           set new_x0 [expr {[$box xMin] + $shift * $site}]
           set new_x1 [expr {[$box xMax] + $shift * $site}]
           if {$new_x0 < [$core xMin] || $new_x1 > [$core xMax]} continue
@@ -177,9 +191,8 @@ proc nudge_cells {text} {
             }
           }
           if {!$free} continue
-          lassign [$inst getLocation] x y
           $inst setLocation [expr {$x + $shift * $site}] $y
-          dict set nudged_cells [$inst getName] $shift
+          dict incr nudged_cells $name $shift
           lappend moved $inst
           break
         }

@@ -293,8 +293,9 @@ set touched [dict merge $touched [read_nets $blocked_file] $split_nets]
 set rerouted [route_globally [dict values $touched]]
 
 # Detailed route, then rounds on the markers that it leaves (flow/reroute.tcl)
-set repair_route_rounds 4
+set repair_route_rounds 5
 set repair_nudge_round 2
+set home_places [dict map {name state} $original_state { lindex $state 1 }]
 route_in_rounds 7_3_repair $route_iterations $repair_route_rounds $blocked_file $repair_nudge_round
 check_antennas -report_file $out/7_3_antennas.rpt
 

@@ -184,3 +184,34 @@ with that net listed, gave:
 So the ECO closes on route-7 in the flow's own extraction. It was not run through ``make signoff`` or sign-off,
 because the release run of this commit (route-8) starts from a new base, and its time went to the base's repair
 stage (runs/route-8.rst).
+
+The ECO on route-8 through make
+-------------------------------
+
+``make eco-views`` was run on route-8's final database (commit 21c970f, four threads). The patch stage took 1,210 s
+and routed clean in its first round. The timing stage did not finish::
+
+   patched: setup -82.2 ps, hold -33.3 ps on the touched paths
+   cells added 28, moved 0
+   routed, extracted: setup -86.0 ps, hold 2.1 ps on the paths through 68 touched nets
+   swapped: setup -43.9 ps, hold 2.1 ps on the touched paths
+   22 cells sized up: place1665, _082915_, ...
+   sized: setup -7.6 ps on the touched paths, worst -7.6 ps
+   nets rerouted 654, 58 of them with a pin on a new cell
+   route round 1: 4 markers
+   ...
+   route round 5: 8 markers
+   router violations left 8
+
+The worst path after the patch's route starts at the copy flop ``u_pin_table.match_direction_q``, runs through its
+inverter, way 0's new hit gate and the hit select, and ends at a key register of bank 0's refresh queue. The copy
+flop's clock leaf (``clknet_leaf_27_core_clk_regs``, the only ungated register leaf within 25 um) arrives at 374.7 ps
+at SS and the refresh queue's gated leaf at 305.4 ps, so the path starts 69 ps behind. The ungated leaves nearer the
+mean arrival (336 to 340 ps) stand 27 um or more away. Sizing left 7.6 ps.
+
+The four markers are M4 end-of-line keep-outs at (69.08, 134.55) um between two long base nets of the refresh queue's
+key compare (``_002613_`` and ``_050214_``), in the dense field of XNOR2x2 cells beside that queue's slot gate. No
+new or sized cell stands within 2 um across or 1 um up or down of them; the nets were taken up because some of their M1 to M3 wire passed within
+0.5 um of a sized cell. Every round took them up again with more nets around them (271, 694, 1,190 and 2,950), and
+the fourth round left 8. So the ECO on route-8 has no layout. A base cell may not move in the ECO, so the repair
+stage's step that moves a cell beside a stubborn marker cannot be used here.
