@@ -47,9 +47,21 @@ add_to_report puts "hold: [llength $hold_ends] endpoints under $size_hold_margin
   [llength $hold_swaps] threshold-voltage steps: [join $hold_swaps {, }]"
 report_slack "threshold voltage stepped for hold"
 
-if {[llength $resized]} {
-  legalize_new_cells {} $resized
-  route_new_cells $resized 7_4_size $out/7_4_size_blocked.txt 0.5 3
+# Slew on the extracted wires
+# The repair stage splits the nets over 90% of the limit before its reroute, and that reroute can still take a long
+# net over. Here a net over 98% of the limit at any corner is split the same way (flow/sizing.tcl), and the twin,
+# its driver and the moved loads are routed again with the sized cells.
+set slew_limit_ps 320
+set size_slew_margin_pct 2
+lassign [split_slow_nets $slew_limit_ps $size_slew_margin_pct] slow_nets split_nets twins
+add_to_report puts "slew: [dict size $slow_nets] nets over [expr {100 - $size_slew_margin_pct}]% of $slew_limit_ps ps,\
+  [llength $twins] split"
+set drivers [lmap net [dict values $split_nets] { [$net getFirstOutput] getInst }]
+set changed [concat $resized $twins $drivers]
+
+if {[llength $changed]} {
+  legalize_new_cells $twins $resized
+  route_new_cells $changed 7_4_size $out/7_4_size_blocked.txt 0.5 3
 } elseif {[file exists $out/7_3_repair_drc.rpt]} {
   file copy -force $out/7_3_repair_drc.rpt $out/7_4_size_drc.rpt
 }

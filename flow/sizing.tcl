@@ -175,3 +175,77 @@ proc slow_hold_paths {margin_ps setup_room_ps} {
   }
   return [list $hold_ends $swaps]
 }
+
+# Nets over the slew margin on the extracted wires
+# The pins over margin_pct under limit_ps at any corner are read from the timer, and the driver of each such net
+# gets a twin on the same inputs, which takes the half of the loads that lies farther from it along the longer side
+# of their box and stands in their middle. Returns the nets found, the nets split and the twins.
+proc split_slow_nets {limit_ps margin_pct} {
+  global block corners
+  set twins {}
+  set_max_transition [expr {$limit_ps * (100 - $margin_pct) / 100.0}] [current_design]
+  set slew_report {}
+  foreach corner $corners {
+    tee -quiet -variable violators [list report_check_types -max_slew -violators -max_count 100000 -scenes $corner]
+    append slew_report $violators \n
+  }
+  set_max_transition $limit_ps [current_design]
+  set slow_nets {}
+  foreach {all pin} [regexp -all -inline -line {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $slew_report] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set slow_nets [$net getName] $net }
+  }
+  set split_nets {}
+  set split_count 0
+  dict for {name net} $slow_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    set loads [lmap iterm [$net getITerms] { expr {$iterm ne $driver ? $iterm : [continue]} }]
+    if {[llength $outputs] != 1 || [llength $loads] < 2} continue
+    set placed [lmap iterm $loads { list $iterm {*}[lrange [$iterm getAvgXY] 1 2] }]
+    set xs [lmap load $placed { lindex $load 1 }]
+    set ys [lmap load $placed { lindex $load 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set placed [lsort -real -index $axis $placed]
+    set half [expr {[llength $placed] / 2}]
+    set driver_at [lindex [$driver getAvgXY] $axis]
+    set low [lrange $placed 0 [expr {$half - 1}]]
+    set high [lrange $placed $half end]
+    set low_mean [expr {[tcl::mathop::+ {*}[lmap load $low { lindex $load $axis }]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high { lindex $load $axis }]] / double([llength $high])}]
+    set far [expr {abs($high_mean - $driver_at) >= abs($low_mean - $driver_at) ? $high : $low}]
+    # Names go on from the twins of an earlier stage.
+    while {[$block findInst slew_split_[incr split_count]] ne "NULL"} {}
+    set twin [odb::dbInst_create $block $master slew_split_$split_count]
+    set twin_net [odb::dbNet_create $block slew_split_net_$split_count]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    [$twin findITerm [[[lindex $outputs 0] getMTerm] getName]] connect $twin_net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $far {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $twin_net
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    $twin setLocation [expr {round($sum_x / [llength $far] - [$master getWidth] / 2)}] \
+      [expr {round($sum_y / [llength $far] - [$master getHeight] / 2)}]
+    $twin setPlacementStatus PLACED
+    dict set split_nets $name $net
+    lappend twins $twin
+    add_to_report puts "slew: $name, [llength $loads] loads, [llength $far] moved to [$twin getName] ([$master getName])"
+  }
+  return [list $slow_nets $split_nets $twins]
+}
