@@ -81,9 +81,9 @@ every input. The
 uncertainties of the table are all that the block allows for the jitter of the chip's clock at the pin. Both clocks must
 run during every reset. The tree inside is built for a slew of at most 60 ps at every tree pin at SS, which the latest
 layouts do not meet yet (see Status). The chip should balance its own tree to the block's mean register arrival rather
-than to the clock pin, because the port budgets count from that mean. In the release layout (run route-8) the mean
-arrival is 342.7 ps on ``core_clk`` and 174.8 ps on ``fab_clk`` at SS, 263.7 ps and 133.1 ps at TT, and 219.0 ps and
-109.8 ps at FF.
+than to the clock pin, because the port budgets count from that mean. In the release layout (run route-8b) the mean
+arrival is 342.7 ps on ``core_clk`` and 174.8 ps on ``fab_clk`` at SS and 219.0 ps and 109.8 ps at FF. Route-8, with
+the same tree, read 263.7 ps and 133.1 ps at TT.
 
 Resets
 ------
@@ -139,8 +139,8 @@ the FF model.
 
 In run route-6 every port path meets its budget at SS, TT and FF, the east outputs with +50.7 ps at SS. The port
 registers sit within 23.5 ps of the mean arrival at SS, 20.2 ps at TT and 18.6 ps at FF, against the 30 ps that the
-budgets allow for them. In the release layout (route-8) every port path meets its budget too, and the port
-registers sit within 27.1 ps of the mean at SS, 17.3 ps at TT and 16.9 ps at FF.
+budgets allow for them. In the release layout (route-8b) every port path meets its budget too, and the port
+registers sit within 27.1 ps of the mean at SS and 16.9 ps at FF (route-8, with the same tree, 17.3 ps at TT).
 
 Power
 -----
@@ -189,13 +189,14 @@ The ECO script may add at most 80 cells and move at most 150. It keeps the clock
 its two new flops join existing ungated ``core_clk`` leaves and two existing scan chains. Those two chains are one flop
 longer than in the base, so scan patterns are made for each revision. On route-7 the script adds 26 cells, moves
 none, and with its timing stage routes clean, with setup +1.3 ps and hold +3.6 ps in the flow's own extraction
-(runs/eco-1.rst). It has not yet been run through sign-off on the release base.
+(runs/eco-1.rst). Through ``make`` on route-8 the patch added 28 cells and moved none and routed clean, but the
+timing stage left 8 router markers, so there is no ECO layout and the script has not been run through sign-off.
 
 Physical verification
 ---------------------
 
 The kit has no sign-off decks. For DRC, sign-off runs the flow's KLayout deck and fails on any rule that stock ASAP7
-blocks do not break. On the GDS of runs route-6 to route-8 it found no such marker. On route-6 it counted 55,913
+blocks do not break. On the GDS of runs route-6 to route-8b it found no such marker. On route-6 it counted 55,913
 markers in 15 rules that stock
 blocks break too (V2.M3.AUX.2 to V7.M8.AUX.2, spacing on M1, M4 and M5, LIG.S.4-5, V0.S.1, V1.S.4 and GATE.ACTIVE.S.4),
 which it does not judge. The deck ran on 60 of the die's 300 windows of 10 um, as sign-off does for a die of this size,
@@ -223,9 +224,11 @@ Every port is registered, so the arcs of the block's Liberty models do not pass 
 Status
 ------
 
-The block is not signed off. Release 1.0 is route-8, built by ``make signoff`` from an empty build folder, with its
-repair stage and everything after it run again at commit 21c970f after two fixes to that stage: ``SIGNOFF FAIL``,
-25 checks passed. Setup is met (+13.3 ps at SS, an estimate), and the clock-pin slew at TT is 42.5 ps. Hold misses by
-0.22 ps at FF on one scan input (``p5_key_reply_q[49]/SI``), and three data pins read 320.5 ps of slew at FF against
-320 ps. The ECO revision has no layout from the release base, so only its sources, bench and mutants can be handed
-over. Every open item is listed with its figure in ``signoff/pending``.
+The block is not signed off. Release 1.0 is route-8b: route-8's repaired layout (``make signoff`` from an empty
+build folder) taken through ``make`` again from the last stage in place, which now also fixes hold by slower threshold
+voltage and splits nets near the slew limit. ``signoff run`` gives ``SIGNOFF PASS`` for it, with setup +8.3 ps at SS
+and hold +0.9 ps at FF (estimates), and data slew and the clock-pin slew at TT (42.5 ps) met. The clean run of the
+same code (route-9) stopped at the repair stage on one router marker, so the layout is not yet the product of one
+clean run. The project's own clock-tree check still finds 5 tree pins over 60 ps at SS. The ECO revision has no
+layout, so only its sources, bench and mutants can be handed over. Every open item is listed with its figure in
+``signoff/pending``.

@@ -222,8 +222,8 @@ sizing (runs/cts-2.rst) took the estimate from 99.9 to 88.4 ps, and route-7 stil
 after extraction, up to 100.0 ps. After the tree is built, the clock-tree stage now mends every net with a pin over
 50 ps in its estimate: a leaf buffer far from its sinks moves among them, any other buffer gets a twin on the same
 input net for the far half of its loads, and each clock port gets a repeater halfway to its first buffers. In the
-release layout (route-8) 5 tree pins are over 60 ps at SS after extraction, up to 65.8 ps, all on long level nets
-with a few far loads, and the clock pins read at most 42.5 ps at TT. The clock-tree check reads the slew at every pin of both trees at SS and FF in both modes and fails where one
+release layout (route-8b, whose tree is route-8's) 5 tree pins are over 60 ps at SS after extraction, up to 65.8 ps,
+all on one long level net with a few far loads, and the clock pins read at most 42.5 ps at TT. The clock-tree check reads the slew at every pin of both trees at SS and FF in both modes and fails where one
 is over.
 
 Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform otherwise bars. One delay cell

@@ -8,7 +8,7 @@ the routed runs is from extracted parasitics, and their DRC figure is the router
 passed both). The pictures ``adamite_fld_place.png`` and ``adamite_fld_congestion.png`` are written by
 ``flow/pictures.py`` from the last run's report (``make flow-report``) and show place-4. ``adamite_fld_layout.png``
 is the final layout of route-5 (macros by way and bank, way channels, cell density and pins by edge), written by
-``flow/layout_dump.tcl`` and ``flow/layout_picture.py`` (``make flow-picture``); route-6 to route-8 have the
+``flow/layout_dump.tcl`` and ``flow/layout_picture.py`` (``make flow-picture``); route-6 to route-9 have the
 same floorplan.
 
 .. list-table::
@@ -181,6 +181,29 @@ same floorplan.
      - 64,514
      - 71,950
      - 16,919 (61%)
+   * - route-9
+     - 49c64ef; make signoff from an empty build folder at 1ac2fb6, repair stage at 4431cf5 (slew split, hold steps
+       in the sizing stage), rerun at 0b9b465 and 74e6c10 (runs/route-9.rst)
+     - repair stage, stopped at 1 router marker through every round (M3 spacing to a VDD via stack)
+     - -51.9 before the repair
+     - -1.99 before the repair
+     - -3.8 before the repair
+     - 0
+     - 1
+     - 64,514
+     -
+     -
+   * - route-8b
+     - 49c64ef; route-8's repaired database, sizing stage and later at 59299ef (runs/route-9.rst)
+     - GDS, views, whole sign-off run (``SIGNOFF PASS`` for adamite_fld; the project's clock-tree slew check fails)
+     - +8.3 (+13.3 before the sizing stage)
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 64,514
+     - 71,951
+     - 16,919 (61%)
    * - eco-1
      - ECO patch on route-5 and route-6
      - ECO detailed route, stopped at 12 to 14 markers (attempts 1 to 7); routed clean from attempt 9, ECO timing
@@ -203,6 +226,17 @@ same floorplan.
      - 0
      -
      - 26 cells added, 0 moved
+     -
+   * - eco-3
+     - ECO patch and timing stage on route-8 through ``make eco-views`` (runs/eco-1.rst)
+     - patch routed clean; timing stage stopped at 8 markers after five rounds
+     - -86.0 after the patch's route, -7.6 after sizing (estimate)
+     -
+     - +2.1 (touched paths)
+     -
+     - 0 (patch), 8 (timing stage)
+     -
+     - 28 cells added, 0 moved
      -
 
 Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,

@@ -16,16 +16,16 @@ adamite_fld,bench_window_full_after,19
 adamite_fld,bench_workload_insert_drops,2
 adamite_fld,bench_workload_inserts,578
 adamite_fld,bench_workload_table_hit_pct,71.7
-adamite_fld,cell_area_um2,10700.8
+adamite_fld,cell_area_um2,10701.2
 adamite_fld,core_area_um2,27672.6
 adamite_fld,die_area_um2,29141.3
 adamite_fld,excepted_endpoints,248
 adamite_fld,exceptions,14
-adamite_fld,hold_slack_ns,-0.00022
+adamite_fld,hold_slack_ns,0.000945
 adamite_fld,max_delays_ns,0.833
 adamite_fld,period_ns,0.833
-adamite_fld,power_mw,120.658
-adamite_fld,setup_slack_ns,0.013335
+adamite_fld,power_mw,120.66
+adamite_fld,setup_slack_ns,0.00834
 adamite_fld,synth_cells,64514
 adamite_fld,timed_endpoints,34144
-adamite_fld,wire_length_um,722413
+adamite_fld,wire_length_um,722430
