@@ -133,12 +133,11 @@ set reroute_round_iterations 8
 
 # Cells beside a stubborn marker
 # In the repair stage of route-9 one M3 spacing marker between a two-pin net and a VDD via stack of the grid stayed
-# through three rounds: the net had been legal before the stage, and every reroute took the same access beside the
-# stack. From the round given, each cell with a pin on a marker's signal net, whose box lies within a micron of the
-# marker, moves in its row: back to its place before the stage (home_places) where that is free, and otherwise to
-# the nearest free place that takes its pin away from the marker, a further site each round, up to nudge_sites in
-# all. Returns the
-# cells moved.
+# through three rounds, though the net had been legal before the stage. From the round given, each cell with a pin
+# on a marker's signal net, whose box lies within a micron of the marker, moves in its row: back to its place before
+# the stage (home_places) where that is free, and otherwise to the nearest free place that takes its pin away from
+# the marker, a further site each round, up to nudge_sites in all. Moves of one site either way did not clear
+# route-9's marker, which stayed at the end of the stack's M3 fill shape (runs/route-9.rst). Returns the cells moved.
 set nudge_sites 4
 set home_places {}
 
