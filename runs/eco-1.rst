@@ -215,3 +215,8 @@ new or sized cell stands within 2 um across or 1 um up or down of them; the nets
 0.5 um of a sized cell. Every round took them up again with more nets around them (271, 694, 1,190 and 2,950), and
 the fourth round left 8. So the ECO on route-8 has no layout. A base cell may not move in the ECO, so the repair
 stage's step that moves a cell beside a stubborn marker cannot be used here.
+
+On route-8b (runs/route-9.rst), ``make signoff`` with the ECO's steps on ten threads gave the same patch (28 cells
+added, 0 moved, routed clean), the same timing figures (-86.0 ps after the patch's route, -7.6 ps after sizing) and,
+after the timing stage's reroute of 626 nets, the same four M4 markers between ``_002613_`` and ``_050214_`` at
+(69.08, 134.55) um. The run was stopped in its second round, since route-8 had shown the rounds do not clear them.

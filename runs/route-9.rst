@@ -128,6 +128,6 @@ targets.
      - 71,951, 13.7%
 
 The split cost 5 ps of setup on the reply hash's endpoint compare, whose broadcast net it is, and left 8.3 ps. Setup,
-hold and every path through a memory rest on the memories' typical-only views and are estimates. The ECO was not run
-on route-8b. On route-8 its timing stage failed on router markers (runs/eco-1.rst), and route-8b's placement differs
-from route-8's by one twin.
+hold and every path through a memory rest on the memories' typical-only views and are estimates. The ECO's steps on
+route-8b repeated route-8's ECO to the same four router markers after the timing stage's first round, and were
+stopped (runs/eco-1.rst).

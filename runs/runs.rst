@@ -238,6 +238,17 @@ same floorplan.
      -
      - 28 cells added, 0 moved
      -
+   * - eco-4
+     - ECO patch and timing stage on route-8b through ``make signoff`` with the ECO's steps (runs/eco-1.rst)
+     - patch routed clean; timing stage stopped in its second round at the same 4 markers as eco-3
+     - -86.0 after the patch's route, -7.6 after sizing (estimate)
+     -
+     -
+     -
+     - 0 (patch), 4 (timing stage)
+     -
+     - 28 cells added, 0 moved
+     -
 
 Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,
 without taps and fill. The design area counts standard cells and macros.

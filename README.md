@@ -34,8 +34,8 @@ own checks still fails, and the ECO revision has no layout:
 - ECO revision. The patch, its bench and mutants, its sign-off configuration and the ECO scripts are in place. By
   hand on route-7 the patch (26 cells added, 0 moved) and its timing stage routed clean with setup +1.3 ps in the
   flow's extraction. Through `make` on route-8 the patch (28 cells added, 0 moved) routed clean, but its timing stage
-  left setup -7.6 ps in its estimate and 8 router markers in the refresh queue's compare field (runs/eco-1.rst). So
-  the ECO revision has no layout, views or sign-off run.
+  left setup -7.6 ps in its estimate and 8 router markers in the refresh queue's compare field, and on route-8b it
+  stopped at the same markers (runs/eco-1.rst). So the ECO revision has no layout, views or sign-off run.
 
 runs/signoff.csv holds route-8b's figures. Every sign-off check passes on route-8b, among them setup and hold at every
 corner and mode, data and clock-pin slew, equivalence, the rtl comparison, crossings, DRC, LVS, the power grid and
@@ -82,7 +82,7 @@ has no column.
 | cells | about 50,000 placed (first estimate), corrected to about 72,000 in doc/plan.rst | 71,951 placed (64,514 after synthesis) | `signoff run`, size |
 | clock slew | 60 ps at TT (sign-off), 60 ps on every tree pin at SS (SDC) | 42.5 ps at TT; 65.8 ps at SS on 5 tree pins (not met) | `signoff run`, `scripts/check_clock_tree.tcl` |
 | data slew | 320 ps | met | `signoff run`, electrical |
-| ECO | at most 80 cells added, 150 moved | patch: 26 added, 0 moved on route-6 and route-7, 28 added, 0 moved on route-8; no finished layout (not met) | runs/eco-1.rst |
+| ECO | at most 80 cells added, 150 moved | patch: 26 added, 0 moved on route-6 and route-7, 28 added, 0 moved on route-8 and route-8b; no finished layout (not met) | runs/eco-1.rst |
 
 ## Using it
 
