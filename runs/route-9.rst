@@ -48,9 +48,11 @@ The detailed route then ended its 64 iterations with one marker, and no round of
 
 ``_026663_`` is a two-pin net of 0.4 um between ``_079098_`` (NAND2x1, Y) and ``_079099_`` (OA211x2, B). Neither cell
 changed its connections or its place in the stage, so the net is not among the nets that the stage takes up itself,
-and yet it lost its route-stage wire. The likely cause is the incremental global route, which takes up the nets of
-every cell whose master the resizer swaps (in route-8 the stage routed 1,065 nets again for 149 cells with new
-connections). In the routed layout the net ran on M2 with an M3 jog at x = 118.701 um. The marker sits at the end of
+and yet it lost its route-stage wire. The incremental global route takes up the nets of every cell whose master
+changes while it is open: on route-9's routed database, swapping ``_079098_`` to LVT and back to RVT inside
+``global_route -start_incremental`` and ``-end_incremental`` left ``_026663_`` without its wire and with a guide, while
+the OA211's output net kept its wire. So every threshold-voltage swap of the stage reroutes the cell's nets, although
+the footprint and pins stay (in route-8 the stage routed 1,065 nets again for 149 cells with new connections). In the routed layout the net ran on M2 with an M3 jog at x = 118.701 um. The marker sits at the end of
 an M3 fill shape of a VDD via stack of the grid (118.515 to 118.605 um at y = 147.69 um). In the repair's last
 round the net ran on M2 alone, from 118.773 to 119.151 um, and the router still reported the marker at the same
 place.
@@ -74,8 +76,9 @@ Three runs of the stage were made, each restarting ``make signoff`` in the same 
        rounds
      - the moves went one site out and back; 1 marker at the same place after every round
 
-So route-9 has no repaired layout and stopped at the repair stage. Taking up only the nets whose connections or
-cells changed, and keeping the routed wires of the rest, is the next change to the stage; it was not tried.
+So route-9 has no repaired layout and stopped at the repair stage. Making the threshold-voltage swaps outside the
+incremental global route (as the sizing stage and the ECO already do), so that only the nets whose connections or
+cells changed are routed again, is the next change to the stage; it was not tried.
 
 Route-8b: route-8 with the new sizing stage
 -------------------------------------------
