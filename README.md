@@ -27,7 +27,8 @@ own checks still fails, and the ECO revision has no layout:
 - The clean run of this code, route-9 (`make signoff` from an empty build folder at 1ac2fb6, with the new steps from
   4431cf5), stopped at the repair stage: one router marker, an M3 spacing to a VDD via stack of the grid at a net
   that the stage had taken up without changing it, stayed through every round of rerouting in three runs of the
-  stage. So `make signoff` from a clean checkout does not yet reach the GDS with this commit.
+  stage. The net was taken up because a threshold-voltage swap inside the incremental global route takes up the
+  cell's nets. So no clean `make signoff` of this code has reached the GDS.
 - Clock-tree slew at SS. Sign-off's clock-pin slew at TT passes (42.5 ps), but the project's own check finds 5 tree
   pins over the SDC's 60 ps at SS (worst 65.8 ps) and 2 at FF, all loads of one level net whose routed resistance the
   clock-tree stage's estimate reads 16 ps low. Three kinds of change did not clear it (runs/cts-2.rst).
