@@ -109,10 +109,17 @@ for {set pass 1} {$pass <= $eco_timing_passes} {incr pass} {
 # yet count as ideal, which understates the new delay. The new cells are then placed and routed like the patch.
 # The misses after the patch's route are a few ps, so the cell is a plain BUFx2: the kit's smallest delay cell
 # (HB1xp67) at five memory write-data pins of route-6's patch cost them 63 to 79 ps of setup at SS once routed,
-# where the estimate had left 44 to 55 ps, and took them to -26.1 ps.
+# where the estimate had left 44 to 55 ps, and took them to -26.1 ps. In eco-8 a BUFx2 at way 1's bank 1 write-data
+# pin took 44.1 ps of estimated room to -6.0 ps, so a delay cell now needs 60 ps.
 set eco_hold_margin_ps 2
-set eco_hold_setup_room_ps 40
+set eco_hold_setup_room_ps 60
 set hold_cell BUFx2_ASAP7_75t_R
+
+# Threshold-voltage steps come first, as in the base's sizing stage, since they keep the footprint and the wires
+# (flow/sizing.tcl). A cell is slowed only where its worst setup path keeps 10 ps beyond the setup target.
+lassign [slow_hold_paths $eco_hold_margin_ps [expr {$eco_setup_target_ps + 10}]] vt_hold_ends vt_hold_swaps
+add_to_report puts "hold: [llength $vt_hold_ends] endpoints under $eco_hold_margin_ps ps at ff,\
+  [llength $vt_hold_swaps] threshold-voltage steps: [join $vt_hold_swaps {, }]"
 set hold_buffers {}
 unset_dont_use [get_lib_cells $hold_cells]
 # The endpoints are read out first, since a path object does not outlive a change of the netlist. A path lists
@@ -160,16 +167,17 @@ if {[llength $placed]} {
   set moved [llength [lmap inst $resized place $places {if {[$inst getLocation] eq $place} continue; set inst}]]
   add_to_report puts "$moved sized cells moved by legalization"
   # Each rerouted net changes the delays of paths that nobody looked at here. With 2 um around each cell, 3,620
-  # nets were routed again in the route-6 trial and way 1's match register lost 37 ps, so only the nets within
-  # half a micron of these cells go. Of those, only the ones with wire on M1 to M3 there can block a pin: a
-  # trial that also took the long window-key nets passing above on M4 left four M4 end-of-line markers
-  # between two of them through two rounds.
+  # nets were routed again in the route-6 trial and way 1's match register lost 37 ps, and with half a micron
+  # eco-6 took up 462 nets and lost 8.1 ps, so only the nets on a changed cell or with wire over its box go (125
+  # in eco-8). Of those, only the ones with wire on M1 to M3 there can block a pin: a trial that also took the
+  # long window-key nets passing above on M4 left four M4 end-of-line markers between two of them through two
+  # rounds.
   # Every detailed route of this stage gets as many iterations as the route stage. Stopped after eight, the first
   # one left four M4 end-of-line markers between two base nets that the stage had not taken up (_002613_ and
   # _050214_), at the same place on route-8, route-8b and a third patch, and every later round started again from
   # about two thousand violations.
   set reroute_round_iterations $route_iterations
-  route_new_cells $placed $::env(ECO_STAGE) $out/7_eco_timing_blocked.txt 0.5 3
+  route_new_cells $placed $::env(ECO_STAGE) $out/7_eco_timing_blocked.txt 0.0 3
 }
 report_checks -path_delay max -through $touched -group_path_count 10 -endpoint_path_count 1 -format end \
   -corner $report_corner > $out/7_eco_paths.rpt
