@@ -341,3 +341,29 @@ given a delay cell for 1.4 ps of hold with 44.1 ps of setup room in its estimate
 -6.0 ps. Hold read +1.0 ps at FF. Eco-8 ran too late in the session for views and sign-off, and its change is not
 in the flow. The next ECO run takes up nets at a clearance of 0 and works hold misses off by slower threshold
 voltage before any delay cell, as eco-7 did, so that no delay cell lands on a memory input with so little room.
+
+Eco-9 (bdf89d3, on eco-8's routed patch, six threads) is the timing stage with both changes: the reroute takes up
+only the nets on a changed cell or with M1 to M3 wire over its box, and hold misses are worked off by slower
+threshold voltage first. A delay cell now needs 60 ps of setup room in the estimate, since eco-8's cell at way 1's
+bank 1 write-data pin lost 50 ps once routed. The timing stage and the finishing stage ran by hand from the patch's
+database, and views, project checks and ``signoff run`` through make in the same folder::
+
+   sized: setup 4.9 ps on the touched paths, worst 4.9 ps
+   hold: 4 endpoints under 2 ps at ff, 2 threshold-voltage steps: _066014_, place3910
+   p5_key_reply_q[49]$_DFF_P_/SI: hold 1.1 ps, setup 643.3 ps, eco_hold_13750 added
+   u_pin_table.g_way[1].g_bank[1].u_sram.u_macro/wd_in[1]: hold 1.4 ps, setup 44.1 ps leaves no room for a delay cell
+   nets rerouted 113, 34 of them with a pin on a new cell
+   route round 1: 0 markers
+
+The reroute cost nothing this time: the finishing stage's extraction read +4.9 ps at SS, the same as the estimate,
+with the refresh queue keys at +6.4 ps, and +1.4 ps of hold at FF. Every project check passes on the ECO layout, and
+sign-off passes::
+
+   PASS  slack        42 of 42 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF PASS adamite_fld_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup is +4.9 ps at SS (``p5_config_address_q[1]`` to ``p6_datum_q[0]``), hold +1.4 ps at FF (bank 1's sequencer
+into way 1's write-data pin 1, the pin left without a delay cell), 30 cells added and 0 moved, IR 1.78% VDD and
+1.74% VSS (estimates). Eco-9 is not one clean run: its patch stage is eco-8's, at 9d1176c, whose patch script is
+the same as bdf89d3's.

@@ -331,6 +331,17 @@ floorplan.
      -
      - 29 cells and 3 delay cells added, 0 moved
      -
+   * - eco-9
+     - ECO timing stage and later of bdf89d3 on eco-8's routed patch, on a copy of route-11b (runs/eco-1.rst)
+     - ECO GDS, views, project checks (all pass), whole sign-off run (``SIGNOFF PASS``)
+     - +4.9
+     - 0
+     - +1.4
+     - 0
+     - 0
+     -
+     - 29 cells and 1 delay cell added, 0 moved; 72,226 placed
+     -
 
 Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,
 without taps and fill. The design area counts standard cells and macros.
