@@ -80,7 +80,7 @@ The SDC takes a 50% duty cycle and a ``BUFx4_ASAP7_75t_R`` driver at each clock 
 every input. The
 uncertainties of the table are all that the block allows for the jitter of the chip's clock at the pin. Both clocks must
 run during every reset. The tree inside is built for a slew of at most 60 ps at every tree pin at SS, and in the
-release layout (run route-11b) the worst tree pin reads 52.6 ps at SS and 50.5 ps at FF. The chip should balance its
+release layout (run route-12) the worst tree pin reads 52.6 ps at SS and 50.5 ps at FF. The chip should balance its
 own tree to the block's mean register arrival rather than to the clock pin, because the port budgets count from that
 mean. In the release layout the mean arrival is 362.9 ps on ``core_clk`` and 173.5 ps on ``fab_clk`` at SS, 280.8 ps
 and 132.0 ps at TT, and 233.9 ps and 108.8 ps at FF.
@@ -139,8 +139,8 @@ the FF model.
 
 In run route-6 every port path meets its budget at SS, TT and FF, the east outputs with +50.7 ps at SS. The port
 registers sit within 23.5 ps of the mean arrival at SS, 20.2 ps at TT and 18.6 ps at FF, against the 30 ps that the
-budgets allow for them. In the release layout (route-11b) every port path meets its budget too, and the port
-registers sit within 24.9 ps of the mean at SS and 17.1 ps at FF.
+budgets allow for them. In the release layout (route-12) every port path meets its budget too, and the port
+registers sit within 24.9 ps of the mean at SS and 17.1 ps at FF (24.7 and 17.2 ps in the ECO revision).
 
 Power
 -----
@@ -188,15 +188,15 @@ the full rule in sections Lookup and Configuration space. Software can tell the 
 The ECO script may add at most 80 cells and move at most 150. It keeps the clock tree, memories, pins and outline, and
 its two new flops join existing ungated ``core_clk`` leaves and two existing scan chains. Those two chains are one flop
 longer than in the base, so scan patterns are made for each revision. Built by make on the release layout (run
-eco-6), the script adds 29 cells and 3 delay cells and moves none, routes clean, and ``signoff run`` proves the ECO
-netlist equivalent to the patched RTL and finds the clock tree, macros, pins and placement unchanged. Its setup is
--3.2 ps at SS on 22 endpoints of bank 0's refresh queue, so the ECO revision is not signed off (runs/eco-1.rst).
+route-12), the script adds 29 cells and 1 delay cell and moves none, routes clean, and ``signoff run`` proves the ECO
+netlist equivalent to the patched RTL and finds the clock tree, macros, pins and placement unchanged. Setup is +4.9 ps
+at SS and hold +1.4 ps at FF (estimates), and the ECO revision is signed off (runs/route-12.rst).
 
 Physical verification
 ---------------------
 
 The kit has no sign-off decks. For DRC, sign-off runs the flow's KLayout deck and fails on any rule that stock ASAP7
-blocks do not break. On the GDS of runs route-6 to route-11b it found no such marker. On route-6 it counted 55,913
+blocks do not break. On the GDS of runs route-6 to route-12 it found no such marker. On route-6 it counted 55,913
 markers in 15 rules that stock
 blocks break too (V2.M3.AUX.2 to V7.M8.AUX.2, spacing on M1, M4 and M5, LIG.S.4-5, V0.S.1, V1.S.4 and GATE.ACTIVE.S.4),
 which it does not judge. The deck ran on 60 of the die's 300 windows of 10 um, as sign-off does for a die of this size,
@@ -206,10 +206,10 @@ For LVS, sign-off holds each cell's layout to its library's and traces the GDS's
 included, for opens, shorts, port labels and n-wells without a tap. It extracts no device. Route-7 passes it as well.
 On route-6 it found no open
 among 72,721 nets, no short, and all 636 ports labelled. The memories have no layout and are checked as black boxes
-through their LEF pins. Route-10, route-11 and route-11b pass it too.
+through their LEF pins. Route-10 to route-12 pass it too.
 
 Not run: DRC and LVS inside the memories, and a device-level LVS, for which the kit has no deck. ASAP7 has no antenna
-rules. The ECO layout of eco-6 passes the same DRC and LVS checks.
+rules. The ECO layouts of eco-6, eco-9 and route-12 pass the same DRC and LVS checks.
 
 Estimates
 ---------
@@ -225,9 +225,7 @@ Every port is registered, so the arcs of the block's Liberty models do not pass 
 Status
 ------
 
-The block is not signed off. Release 1.0 is route-11b: route-11's repaired layout (``make signoff`` from an empty
-build folder, with the clock tree built against the fitted clock wire) taken through ``make`` again from the last
-stage in place, which now also gives early port registers a clock buffer. ``signoff run`` gives ``SIGNOFF PASS`` for
-it, with setup +7.9 ps at SS and hold +0.8 ps at FF (estimates), and every project check passes. Route-11 itself, the
-clean run, missed the port register skew check by 0.9 ps. The ECO revision built on route-11b (eco-6) is open on
-setup, -3.2 ps at SS. Every open item is listed with its figure in ``signoff/pending``.
+Release 1.0 is route-12, one ``make signoff`` from a clean checkout with an empty build folder at commit 054a3a8.
+``signoff run`` gives ``SIGNOFF PASS`` for both revisions and every project check passes on both. The base has a
+setup slack of +7.9 ps at SS and a hold slack of +0.8 ps at FF, the ECO revision +4.9 ps and +1.4 ps (estimates).
+``signoff/pending`` is empty.

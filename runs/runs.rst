@@ -7,9 +7,9 @@ and clock gates in place. Timing before the clock tree uses ideal clocks. Overfl
 the routed runs is from extracted parasitics, and their DRC figure is the router's marker count (sign-off's deck
 passed both). The pictures ``adamite_fld_place.png`` and ``adamite_fld_congestion.png`` are written by
 ``flow/pictures.py`` from the last run's report (``make flow-report``) and show place-4. ``adamite_fld_layout.png``
-is the final layout of route-11b (macros by way and bank, way channels, cell density and pins by edge), written by
-``flow/layout_dump.tcl`` and ``flow/layout_picture.py`` (``make flow-picture``); route-5 to route-11 have the same
-floorplan.
+is the final layout of route-12, the same as route-11b's (macros by way and bank, way channels, cell density and
+pins by edge), written by ``flow/layout_dump.tcl`` and ``flow/layout_picture.py`` (``make flow-picture``); route-5 to
+route-12 have the same floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +342,28 @@ floorplan.
      -
      - 29 cells and 1 delay cell added, 0 moved; 72,226 placed
      -
+   * - route-12
+     - 49c64ef; ``make signoff`` from an empty build folder, started at 3f9646c, ECO steps at 054a3a8 (runs/route-12.rst)
+     - GDS, views, project checks (all pass), whole sign-off run (``SIGNOFF PASS``); release 1.0
+     - +7.9
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 64,514
+     - 72,202
+     - 16,950 (61%)
+   * - route-12 ECO
+     - ECO steps of route-12's ``make signoff`` (runs/route-12.rst)
+     - ECO GDS, views, project checks (all pass), whole sign-off run (``SIGNOFF PASS``)
+     - +4.9
+     - 0
+     - +1.4
+     - 0
+     - 0
+     -
+     - 29 cells and 1 delay cell added, 0 moved; 72,226 placed
+     - 16,954 (61%)
 
 Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,
 without taps and fill. The design area counts standard cells and macros.

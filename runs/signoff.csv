@@ -46,16 +46,16 @@ adamite_fld_eco,bench_window_full_after,19
 adamite_fld_eco,bench_workload_insert_drops,2
 adamite_fld_eco,bench_workload_inserts,578
 adamite_fld_eco,bench_workload_table_hit_pct,71.7
-adamite_fld_eco,cell_area_um2,10735.5
+adamite_fld_eco,cell_area_um2,10735.4
 adamite_fld_eco,core_area_um2,27672.6
 adamite_fld_eco,die_area_um2,29141.3
 adamite_fld_eco,excepted_endpoints,248
 adamite_fld_eco,exceptions,14
-adamite_fld_eco,hold_slack_ns,0.00047
+adamite_fld_eco,hold_slack_ns,0.001364
 adamite_fld_eco,max_delays_ns,0.833
 adamite_fld_eco,period_ns,0.833
-adamite_fld_eco,power_mw,120.869
-adamite_fld_eco,setup_slack_ns,-0.003224
+adamite_fld_eco,power_mw,120.867
+adamite_fld_eco,setup_slack_ns,0.004916
 adamite_fld_eco,synth_cells,72226
 adamite_fld_eco,timed_endpoints,34152
-adamite_fld_eco,wire_length_um,724571
+adamite_fld_eco,wire_length_um,724500

@@ -9,77 +9,66 @@ credits on their own 1.0 GHz clock. The block is built flat in ASAP7 with the pr
 
 ![Routed layout of adamite_fld](runs/adamite_fld_layout.png)
 
-The picture is the final layout of run route-11b, drawn by `make flow-picture` (route-5 to route-11 have the same
+The picture is the final layout of run route-12, drawn by `make flow-picture` (route-5 to route-11b have the same
 floorplan): the eight pin-table macros by way and bank with their pin edges (dark) facing the way channels, the
 issued and returned counter memories on the south edge, the standard-cell density in green, and the pins by edge.
 
 ## Status
 
-The design is not signed off. Release 1.0 goes out from route-11b, the best routed database of the base revision.
-For the base revision `signoff run` gives `SIGNOFF PASS` (adamite_fld) and every one of the project's own checks
-passes, but not yet in one clean run:
+Release 1.0 is signed off. Route-12 is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty
+build folder (commit 054a3a8, RTL 49c64ef). It builds both revisions to GDS and the hand-off views, runs every project
+check on both, and gives `SIGNOFF PASS` for adamite_fld and for adamite_fld_eco (runs/route-12.rst). signoff/pending
+is empty. The run was started at 3f9646c and its checkout was moved forward to 054a3a8 before the ECO steps; the two
+commits between change the ECO timing stage, a run record and signoff/pending, which no base stage reads.
 
-- Route-11 is `make signoff` from a clean checkout with an empty build folder at commit 81b4491. It gives
-  `SIGNOFF PASS` for adamite_fld, and the project's clock-tree slew check passes for the first time (worst tree pin
-  52.6 ps at SS against the SDC's 60 ps), because the tree is now built against the clock wire values fitted to
-  extraction. Its port register skew check fails on two scan chain ends, 30.9 and 30.1 ps ahead of the mean clock
-  arrival at SS against the plan's 30 ps (runs/route-11.rst).
-- Route-11b is route-11's repaired database taken through `make signoff` again from the last stage in place, which
-  now gives an early port register a buffer in front of its clock pin (commit 774cce0). Every step passed:
-  `SIGNOFF PASS` for adamite_fld, setup +7.9 ps at SS, hold +0.8 ps at FF, and every project check, port register
-  skew at -24.9 ps at worst. runs/signoff.csv is recorded from it and from its ECO (eco-6).
-- Route-10 (`make signoff` from an empty build folder at 1b0f6d9, with route-8's tree) showed that the repair stage
-  now keeps the wires of cells that only change threshold voltage: its first detailed route ended clean, where
-  route-9 had stopped on one marker. It gives `SIGNOFF PASS` too, and fails only the clock-tree slew check (65.8 ps).
-- ECO revision. The ECO is now built through make from the base's final database. On route-11b (run eco-6) it adds
-  29 cells and 3 delay cells and moves none, the patch and the timing stage route clean in their first detailed
-  route, and every project check passes on the ECO layout. `signoff run` on it gives `SIGNOFF OPEN`: everything
-  passes (equivalence to the patched RTL, the patched bench, frozen clock tree, macros and pins, IR, DRC, LVS) except
-  setup, -3.2 ps at SS on 22 endpoints of bank 0's refresh queue. The timing stage had reached +4.9 ps, and its
-  reroute of 462 nets took 8.1 ps; a higher target sized more cells and lost more (runs/eco-1.rst).
-
-Each open item stands in `signoff/pending` with its figure.
+- Base revision: setup +7.9 ps at SS, hold +0.8 ps at FF, 72,202 placed cells, 0 router violations. The layout is
+  the same as route-11b's, which was route-11's repaired database taken through the last stage in place after the
+  port register clock buffers were added (runs/route-11.rst).
+- ECO revision: 29 cells of the patch and 1 delay cell added, 0 moved, routed clean, setup +4.9 ps at SS and hold
+  +1.4 ps at FF. The timing stage now routes again only the nets on a changed cell, and works hold misses off by
+  slower threshold voltage before it adds a delay cell. Its earlier reroute had cost eco-6 8.1 ps and left it at
+  -3.2 ps (runs/eco-1.rst).
 
 | item | state |
 |---|---|
 | specification, review table, Murphi models | written; both models pass (`make model`, about four minutes) |
 | RTL | complete and frozen at 49c64ef, `IT_ENTRIES` = 64 (runs/synth-1.rst) |
 | testbench | twelve runs pass, three of them from a random start (seeds 9, 23, 11); mutants 29 of 30; coverage 100% of lines and 99.6% of branches |
-| layout | route-11b: GDS and views, 0 router violations, setup +7.9 ps and hold +0.8 ps after extraction; route-11 (clean run) the same with the port register skew check 0.9 ps over |
-| `signoff run` in full | route-11b: `SIGNOFF PASS` for adamite_fld, 27 passed, and every project check passes; route-11 and route-10 (clean runs): `SIGNOFF PASS`, one project check fails in each |
-| ECO revision | patched bench and mutants pass; built by make on route-11b (eco-6): 32 cells added, 0 moved, routed clean, `SIGNOFF OPEN` on setup (-3.2 ps) |
+| layout | route-12: GDS and views of both revisions, 0 router violations |
+| `signoff run` in full | route-12: `SIGNOFF PASS` for adamite_fld (28 passed) and adamite_fld_eco (30 passed); every project check passes on both |
+| ECO revision | patched bench and mutants pass; 30 cells added, 0 moved, proved equivalent to the patched RTL |
 
 The design is one flat level, so no flat timing across a hierarchy is needed. One mutant survives in every draw: a
 read enable of the returned-counter memory stuck at 1, which changes only which reads are made and never an output,
 so no test at the ports can catch it. In the ECO draw a second one, a `cancel` term of the bank sequencer stuck at 1,
 is reported as a survivor when signoff's own proof of it times out; an equivalence proof of the sequencer module in
 Yosys, run outside the project's scripts, found that it changes no output or register. The power and IR figures and
-every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates.
+every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates. Routing on eight threads
+does not repeat exactly from run to run, so a rerun can land a few ps away from these figures.
 
 ## Targets
 
-Figures are from route-11b with `signoff run` (sizing stage and later at commit 774cce0, RTL 49c64ef), or from a bench
-run (`+test=NAME`). Timing is sign-off's, from extracted parasitics with 5% OCV. The ECO column is from the ECO
-revision built on route-11b by make (run eco-6, commit 7a2076f) with `signoff run` (runs/eco-1.rst).
+Figures are from route-12 with `signoff run` (commit 054a3a8, RTL 49c64ef), or from a bench run (`+test=NAME`).
+Timing is sign-off's, from extracted parasitics with 5% OCV.
 
-| target | limit | base revision (route-11b) | ECO revision | source |
+| target | limit | base revision | ECO revision | source |
 |---|---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C, 5% OCV | met, WNS +7.9 ps (estimate) | not met, WNS -3.2 ps (estimate) | `signoff run`, slack |
-| hold | met at SS and FF | met, +0.8 ps at FF (estimate) | met, +0.5 ps at FF (estimate) | `signoff run`, slack |
+| core clock | 833 ps at SS, 0.63 V, 100 C, 5% OCV | met, WNS +7.9 ps (estimate) | met, WNS +4.9 ps (estimate) | `signoff run`, slack |
+| hold | met at SS and FF | met, +0.8 ps at FF (estimate) | met, +1.4 ps at FF (estimate) | `signoff run`, slack |
 | throughput | one result per cycle | 100% | 100% | `+test=workload` |
 | latency | fixed, at most 11 cycles | 10 cycles, spread 0 | 10 cycles, spread 0 | `+test=workload` |
-| SLVT cells | at most 25% | 13.6% of 72,202 cells | 13.7% of 72,234 cells | `scripts/check_slvt.tcl` |
+| SLVT cells | at most 25% | 13.6% of 72,202 cells | 13.7% of 72,232 cells | `scripts/check_slvt.tcl` |
 | outline | rectangle, height to width 1.3, 53% starting utilization | core 145.584 by 190.08 um (frozen), 1.306, 53.25% at the start | the same | `scripts/check_utilization.tcl` |
-| west request inputs | 333 ps input delay | met; port registers within 24.9 ps of the mean clock arrival (30 ps allowed) | met; within 30 ps | `signoff run`, `scripts/check_port_skew.tcl` |
+| west request inputs | 333 ps input delay | met; port registers within 24.9 ps of the mean clock arrival (30 ps allowed) | met; within 24.7 ps | `signoff run`, `scripts/check_port_skew.tcl` |
 | east result outputs | 417 ps output delay | met | met | `signoff run` |
 | south credit inputs | 450 ps input delay | met | met | `signoff run` |
 | signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | `signoff run`, routing |
 | global-routing overflow | none on any layer | 0 | 0 (incremental routes) | flow, 7_1_groute |
 | static IR drop | 3% per rail | 1.78% VDD, 1.74% VSS (estimate) | 1.78% VDD, 1.74% VSS (estimate) | `signoff run`, ir |
-| cells | about 50,000 placed (first estimate), corrected to about 72,000 in doc/plan.rst | 72,202 placed (64,514 after synthesis) | 72,234 placed | `signoff run`, size |
-| clock slew | 60 ps at TT (sign-off), 60 ps on every tree pin at SS (SDC) | 42.7 ps at TT; 52.6 ps at SS, 50.5 ps at FF on every tree pin | tree frozen; the check passes | `signoff run`, `scripts/check_clock_tree.tcl` |
+| cells | about 50,000 placed (first estimate), corrected to about 72,000 in doc/plan.rst | 72,202 placed (64,514 after synthesis) | 72,226 placed | `signoff run`, size |
+| clock slew | 60 ps at TT (sign-off), 60 ps on every tree pin at SS (SDC) | 42.7 ps at TT; 52.6 ps at SS, 50.5 ps at FF on every tree pin | tree frozen; 52.6 ps at SS, 50.5 ps at FF | `signoff run`, `scripts/check_clock_tree.tcl` |
 | data slew | 320 ps | met | met | `signoff run`, electrical |
-| ECO | at most 80 cells added, 150 moved | | 32 added (29 of the patch, 3 delay cells), 0 moved | `signoff run`, goals |
+| ECO | at most 80 cells added, 150 moved | | 30 added (29 of the patch, 1 delay cell), 0 moved | `signoff run`, goals |
 | ECO equivalence | proved against the patched RTL | | proved; clock tree, macros, pins and placement unchanged | `signoff run`, equiv, rtl, frozen |
 
 ## Using it
