@@ -9,7 +9,7 @@ credits on their own 1.0 GHz clock. The block is built flat in ASAP7 with the pr
 
 ![Routed layout of adamite_fld](runs/adamite_fld_layout.png)
 
-The picture is the final layout of run route-12, drawn by `make flow-picture` (route-5 to route-11b have the same
+The picture is the final layout of run route-12, drawn by `make flow-picture` (route-5 to route-12 have the same
 floorplan): the eight pin-table macros by way and bank with their pin edges (dark) facing the way channels, the
 issued and returned counter memories on the south edge, the standard-cell density in green, and the pins by edge.
 
@@ -35,7 +35,7 @@ commits between change the ECO timing stage, a run record and signoff/pending, w
 | RTL | complete and frozen at 49c64ef, `IT_ENTRIES` = 64 (runs/synth-1.rst) |
 | testbench | twelve runs pass, three of them from a random start (seeds 9, 23, 11); mutants 29 of 30; coverage 100% of lines and 99.6% of branches |
 | layout | route-12: GDS and views of both revisions, 0 router violations |
-| `signoff run` in full | route-12: `SIGNOFF PASS` for adamite_fld (28 passed) and adamite_fld_eco (30 passed); every project check passes on both |
+| `signoff run` in full | route-12: `SIGNOFF PASS` for adamite_fld (28 passed) and adamite_fld_eco (29 passed); every project check passes on both |
 | ECO revision | patched bench and mutants pass; 30 cells added, 0 moved, proved equivalent to the patched RTL |
 
 The design is one flat level, so no flat timing across a hierarchy is needed. One mutant survives in every draw: a
