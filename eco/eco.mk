@@ -96,3 +96,15 @@ eco-checks:
 
 eco-signoff: eco-views eco-checks
 	signoff run $(ECO_CONFIG) -j $(ECO_THREADS) -D build=$(ECO_DIR) -D base=$(ECO_BASE) --out build/signoff/adamite_fld_eco
+
+# The ECO draw's surviving mutant of the bank sequencer, cancel's 'state_q == STATE_WRITE' term stuck at 1, proved
+# equivalent to the sequencer in Yosys. CANCEL_STUCK=0 sticks the term at 0 instead, which changes the sequencer,
+# so that run must fail.
+CANCEL_STUCK ?= 1
+CANCEL_OUT := build/eco/cancel_equiv
+
+.PHONY: eco-cancel-equiv
+eco-cancel-equiv: eco-src
+	@mkdir -p $(CANCEL_OUT)
+	ECO_SRC=$(ECO_SRC) PROOF_OUT=$(CANCEL_OUT) CANCEL_STUCK=$(CANCEL_STUCK) \
+	  timeout 600 yosys -q -l $(CANCEL_OUT)/stuck_$(CANCEL_STUCK).log -c eco/cancel_equiv.tcl

@@ -367,3 +367,44 @@ Setup is +4.9 ps at SS (``p5_config_address_q[1]`` to ``p6_datum_q[0]``), hold +
 into way 1's write-data pin 1, the pin left without a delay cell), 30 cells added and 0 moved, IR 1.78% VDD and
 1.74% VSS (estimates). Eco-9 is not one clean run: its patch stage is eco-8's, at 9d1176c, whose patch script is
 the same as bdf89d3's.
+
+The cancel mutant of the ECO draw
+---------------------------------
+
+``signoff run signoff/adamite_fld_eco.toml --only mutants`` on the ECO sources of 0d9adc2 (patched as ``make
+eco-src`` does, one core, 440 s) passes with two survivors. The first is the returned-counter read enable that
+survives in every draw. The second is a term of the bank sequencer's ``cancel``::
+
+   PASS  mutants      2 of 2 items passed, 440 s
+         note: survivor 105 (control): .../rtl/fld_bank_sequencer.sv:139: 'state_q == STATE_WRITE' stuck at 1, in the logic of u_maint.g_bank[1].u_sequencer.cancel
+
+With the term stuck at 1, ``cancel`` is raised by a configuration write to the set in every state, where before it
+was raised only in the choose and write states. Only ``write_fire``, which also needs the write state, and the choose
+and write arms of the state register read it, so the mutant should change nothing. Signoff calls a mutant a survivor
+when its own proof is still undecided after about a minute, so we proved it separately.
+
+``make eco-cancel-equiv`` runs eco/cancel_equiv.tcl in Yosys on the patched sources. The script copies the sequencer
+with the term replaced by a constant and reads both copies, with the kit's clock gate modelled as the AND of the clock
+and its enables. It pairs every named signal of the two copies except ``cancel`` itself (ports, registers, gated
+clocks and internal nets) and proves the pairs with ``equiv_simple -seq 2`` and ``equiv_induct -seq 2``. Any pair
+left unproven fails the script in ``equiv_status -assert``. The proof is made on the module with free inputs, so it
+covers the sequencers of both banks. Stuck at 1, every pair is proven (1.6 s)::
+
+   mutated:  assign cancel = cancel_valid && cancel_address == address_q && (state_q == STATE_CHOOSE || 1'b1);
+   Proved 1784 previously unproven $equiv cells.
+   Found 1784 $equiv cells in equiv:
+     Of those cells 1784 are proven and 0 are unproven.
+     Equivalence successfully proven!
+
+``make eco-cancel-equiv CANCEL_STUCK=0`` sticks the same term at 0 instead, so that a configuration write no longer
+cancels an operation that waits in its write state. That changes the sequencer, and the run fails as it must::
+
+   mutated:  assign cancel = cancel_valid && cancel_address == address_q && (state_q == STATE_CHOOSE || 1'b0);
+     Of those cells 1782 are proven and 2 are unproven.
+     Unproven $equiv $auto$equiv_make.cc:295:find_same_wires$2158: \state_q_gold [1] \state_q_gate [1]
+     Unproven $equiv $auto$equiv_make.cc:295:find_same_wires$1957: \write_fire_gold \write_fire_gate
+   ERROR: Found 2 unproven $equiv cells in 'equiv_status -assert'.
+
+The script also stops when the term does not occur exactly once in the ``cancel`` assignment, which was tried on an
+edited copy of the source. The proof is of the sequencer's RTL alone. No bench run can catch this mutant, because it
+changes nothing at the ports.

@@ -4,9 +4,8 @@ route-9: slew split and hold steps after extraction, and a repair stage stopped 
 Route-9 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder, on eight
 threads, started at 1ac2fb6. Before its repair stage began, the clone took commit 4431cf5, which adds two steps for
 the misses of route-8. Stage times: synthesis 125 s, detailed placement 65 s, clock tree 336 s, global route 1,357 s,
-extraction 47 s. The clock-tree database is the same file as route-8's (same checksum); the global-route database is
-not, so the global and detailed routers on eight threads do not repeat a run exactly, and route-9's routed layout is
-a different one from route-8's.
+extraction 47 s. The clock-tree database is the same file as route-8's (same checksum), but the global-route database
+is not, so route-9's routed layout is a different one from route-8's (see Why route-8 and route-9 differ, below).
 
 Data slew at FF
 ---------------
@@ -134,3 +133,45 @@ The split cost 5 ps of setup on the reply hash's endpoint compare, whose broadca
 hold and every path through a memory rest on the memories' typical-only views and are estimates. The ECO's steps on
 route-8b repeated route-8's ECO to the same four router markers after the timing stage's first round, and were
 stopped (runs/eco-1.rst).
+
+Why route-8 and route-9 differ
+------------------------------
+
+No input of the stages up to extraction changed between the two runs. From route-8's start (9e23404) to route-9's
+(1ac2fb6), and on to the commits that route-9's clone took before its repair stage (4431cf5 to 74e6c10), ``git diff
+-- flow constraints rtl`` touches flow/eco.tcl, flow/eco_timing.tcl, flow/reroute.tcl, flow/route_repair.tcl,
+flow/route_size.tcl, flow/sizing.tcl and the repair stage's input list in flow/flow.mk, and only the repair, sizing and
+ECO stages read those. The RTL, both SDC files and the scripts from synthesis to extraction, with the settings,
+platform, load and clock report files that they source, are the same files. So every stage stamp up to extraction had
+the same hashed content in both runs, and changed inputs cannot explain a difference there.
+
+Yet the two runs parted in the global-route stage, whose output database differs while its input does not. Route-10
+then ran from an empty build folder with the same inputs up to extraction (1b0f6d9 differs from 9e23404 only in the
+scripts above) and gave route-8's figures before the repair exactly, as route-12 later gave route-11's (-45.4 ps, 856
+threshold-voltage swaps kept, 323 nets routed again):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit at the global route
+     - extracted before the repair: setup at SS, TNS, hold at FF
+   * - route-8
+     - 9e23404
+     - -62.9 ps, -1.74 ns, -3.4 ps
+   * - route-9
+     - 1ac2fb6
+     - -51.9 ps, -1.99 ns, -3.8 ps
+   * - route-10
+     - 1b0f6d9
+     - -62.9 ps, -1.74 ns, -3.4 ps
+
+So of the clean runs with matching inputs (route-8, route-9 and route-10, then route-11 and route-12), route-9 alone
+did not repeat, and its departure came from the global-route stage and not from changed inputs. The later differences
+have a second cause as well, because route-9's repair stage ran the scripts of 4431cf5 to 74e6c10 where route-8's ran
+those of 9e23404 to 21c970f.
+
+What the records cannot decide: the stage runs the global router, repair_design, repair_timing and detailed placement
+on eight threads, and its log and databases are gone, so we cannot tell which step departed. Nor can we tell whether
+the cause was the order of work among the threads or something outside the hashed inputs that no record keeps, such as
+the OpenROAD build, the thread count that the stage got from FLOW_THREADS, or the platform files under $FLOW_HOME.

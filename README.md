@@ -40,11 +40,14 @@ commits between change the ECO timing stage, a run record and signoff/pending, w
 
 The design is one flat level, so no flat timing across a hierarchy is needed. One mutant survives in every draw: a
 read enable of the returned-counter memory stuck at 1, which changes only which reads are made and never an output,
-so no test at the ports can catch it. In the ECO draw a second one, a `cancel` term of the bank sequencer stuck at 1,
-is reported as a survivor when signoff's own proof of it times out; an equivalence proof of the sequencer module in
-Yosys, run outside the project's scripts, found that it changes no output or register. The power and IR figures and
-every path through an SRAM rest on the SRAMs' typical-only views, so they are estimates. Routing on eight threads
-does not repeat exactly from run to run, so a rerun can land a few ps away from these figures.
+so no test at the ports can catch it. In the ECO draw a second one survives, the `state_q == STATE_WRITE` term of the
+bank sequencer's `cancel` stuck at 1, which signoff's own proof leaves undecided. `make eco-cancel-equiv`
+(eco/cancel_equiv.tcl) proves in Yosys that it changes no output or register of the sequencer, and fails with the
+term stuck at 0 instead (runs/eco-1.rst). The power and IR figures and every path through an SRAM rest on the SRAMs'
+typical-only views, so they are estimates. Clean runs from the same stage inputs have repeated each other to the
+figure (route-10 repeated route-8 up to the repair stage, and route-12 repeated route-11). The exception is route-9,
+whose global-route stage made another layout from route-8's unchanged inputs for a cause that the records cannot show
+(runs/route-9.rst), so a rerun can still land a few ps away from these figures.
 
 ## Targets
 
