@@ -97,3 +97,18 @@ sources.VSS = [
   ["M9", 37.452, 184.700], ["M9", 44.595, 184.700], ["M9", 80.310, 184.700], ["M9", 87.453, 184.700],
   ["M9", 94.596, 184.700], ["M9", 130.311, 184.700], ["M9", 137.454, 184.700], ["M9", 144.597, 184.700],
 ]
+
+# Release 1.1 recovery goals, against release 1.0's 10,731.5 um2 of cells, 34.3 mW in the standard cells and
+# 72,202 placed cells (route-12)
+[[goal]]
+figure = "cell_area_um2"
+max = 10100
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 31.5
+
+[[goal]]
+figure = "placed_cells"
+max = 69500

@@ -37,6 +37,17 @@ max = 80
 figure = "cells_moved"
 max = 150
 
+# Release 1.1 recovery figures, recorded without bounds, since the patch itself adds cells and power to the base
+[[goal]]
+figure = "cell_area_um2"
+
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+
+[[goal]]
+figure = "placed_cells"
+
 # Modes
 [[mode]]
 name = "func"
