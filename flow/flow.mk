@@ -215,3 +215,36 @@ ci-flow:
 	$(FLOW_MAKE) $(FLOW_OUT)/5_1_global.odb
 	$(FLOW_MAKE) flow-checks CHECK_DB=$(FLOW_OUT)/5_1_global.odb
 	signoff run signoff/adamite_fld.toml -j 8 --early $(FLOW_OUT)/5_1_global.odb --out build/signoff/early
+
+# Breakdown of the final layout: hold delay cells by endpoint class, the clock tree, data buffers, and power by group
+# and unit at TT on the workload. As for sign-off's power check, the workload runs on the final netlist, here in
+# Verilator, and its value change dump gives the activity. Verilator does not run the kit's flop and clock gate
+# models, which are UDP tables, correctly, so those cells get plain models of their function here. With tracing on, Verilator 5.046
+# stops with an internal error in its localize step on the bench's forked clock task unless gate optimization is off.
+# The C++ is compiled without optimization, since the run takes about a minute and the compile is the long step.
+BREAKDOWN_DIR ?= $(FLOW_DIR)/breakdown
+BREAKDOWN_BENCH := model/ref/fld_ref_pkg.sv tb/fld_tb_pkg.sv tb/adamite_fld_tb.sv
+BREAKDOWN_MACROS := tb/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v
+$(BREAKDOWN_DIR)/workload.vcd: $(FLOW_FINAL).v $(BREAKDOWN_BENCH) $(BREAKDOWN_MACROS)
+	@mkdir -p $(@D)
+	for vt in R L SL; do for group in AO INVBUF OA SIMPLE; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_$${group}_RVT_TT_201020.v; \
+	done; done > $(@D)/cells.v
+	{ echo '`timescale 1ns/1ps'; for vt in R L SL; do \
+	  for size in 1 2 3; do printf 'module DFFHQNx%s_ASAP7_75t_%s (output reg QN, input D, CLK);\n  always @(posedge CLK) QN <= ~D;\nendmodule\n' $$size $$vt; done; \
+	  for size in 1 2 3 4; do printf 'module SDFHx%s_ASAP7_75t_%s (output reg QN, input D, SE, SI, CLK);\n  always @(posedge CLK) QN <= ~(SE ? SI : D);\nendmodule\n' $$size $$vt; done; \
+	  printf 'module DFFASRHQNx1_ASAP7_75t_%s (output reg QN, input D, RESETN, SETN, CLK);\n  always @(posedge CLK or negedge RESETN or negedge SETN)\n    if (!RESETN) QN <= 1'"'"'b1;\n    else if (!SETN) QN <= 1'"'"'b0;\n    else QN <= ~D;\nendmodule\n' $$vt; \
+	  for size in 1 2 3 4 5; do printf 'module ICGx%s_ASAP7_75t_%s (output GCLK, input ENA, SE, CLK);\n  reg enable;\n  always @(negedge CLK) enable <= ENA | SE;\n  assign GCLK = CLK & enable;\nendmodule\n' $$size $$vt; done; \
+	done; } > $(@D)/cell_state.v
+	printf '`timescale 1ns/1ps\nmodule workload_trace;\n  initial begin\n    $$dumpfile("workload.vcd");\n    $$dumpvars(1, adamite_fld_tb.dut);\n  end\nendmodule\nbind adamite_fld_tb workload_trace u_workload_trace ();\n' > $(@D)/trace.sv
+	verilator --binary --timing -j $(FLOW_THREADS) --trace --trace-underscore -fno-gate -Wno-fatal -Wno-lint -Wno-style \
+	  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
+	  --top-module adamite_fld_tb -Mdir $(@D)/obj -o bench $(abspath $(BREAKDOWN_BENCH) $(FLOW_FINAL).v) $(@D)/cells.v \
+	  $(@D)/cell_state.v $(abspath $(BREAKDOWN_MACROS)) $(@D)/trace.sv -I$(CURDIR) > $(@D)/verilator.log 2>&1
+	cd $(@D) && obj/bench +test=workload +period_ns=0.833 > workload.log
+	grep -q "BENCH PASS" $(@D)/workload.log
+
+.PHONY: flow-breakdown
+flow-breakdown: $(BREAKDOWN_DIR)/workload.vcd
+	CHECK_FINAL=$(CHECK_FINAL) CHECK_VCD=$< $(OPENROAD_RUN) flow/breakdown.tcl > $(BREAKDOWN_DIR)/breakdown.rpt
+	cat $(BREAKDOWN_DIR)/breakdown.rpt
