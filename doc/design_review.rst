@@ -125,6 +125,59 @@ The last column names the testbench run (``+test=NAME`` in ``design.json``) or t
        then does the core's internal reset take effect. The minimum reset length includes this.
      - ``reset_core``, ``reset_both``, and a port monitor in every run
 
+Release 1.1 review
+------------------
+
+The plan for release 1.1 (a clock offset for each memory, a tree sized from the floorplan, scan chains ordered by clock
+leaf, and goals on cell area, standard-cell power and placed cells) was read against the budgets and limits by a
+reviewer with the requirements, the plan, and release 1.0's documents, constraints and sign-off configuration. The
+plan was changed for each fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A setup goal at release 1.0's rounded margin fails on release 1.0 itself: at least 0.0079 ns against the
+       released 0.007874 ns, while the ECO revision signed off at 0.004916 ns on its configuration read.
+     - high
+     - No bound beyond sign-off's slack check. Setup and hold of both revisions are reported against release 1.0's,
+       and the ECO's worst path keeps the base margin that it needs.
+     - the README's targets; sign-off's slack check at both levels
+   * - R2
+     - The same recovery bounds in both configurations fail on the ECO alone, which adds about 30 cells and 4 um2.
+     - high
+     - Bounds in the base configuration only; the ECO configuration records the figures. Release 1.0 stays the
+       signed-off release until 1.1 passes.
+     - signoff/adamite_fld.toml and signoff/adamite_fld_eco.toml, goals
+   * - R3
+     - One clock offset for a memory cannot meet FF hold and keep SS setup on every input: the offset that its worst
+       hold input needs grows about 1.55 times at SS and takes the setup of its other inputs (way 1, bank 1
+       ``wd_in[1]`` had 44.1 ps in the ECO revision). The plan also started from 55 ps, while the SDC derates the
+       memories' cell delays and not their checks.
+     - high
+     - The offset comes from the worst hold input at 50 ps plus 8 ps of uncertainty, scaled to SS by the tree path and
+       capped by the worst setup input at SS. Inputs beyond the cap keep delay cells.
+     - the tree stage's memory clock table (runs/cts-3.rst); the plan's Clocks section
+   * - R4
+     - A tree sized to just meet 60 ps at each leaf leaves the ECO no room: its two flops join frozen leaves, and the
+       extra pin and wire take a leaf over the limit.
+     - high
+     - Every tree pin at most 55 ps at SS in the base, shown by the ECO revision's clock-tree check.
+     - ``scripts/check_clock_tree.tcl`` on the ECO revision
+   * - R5
+     - Ordering chains by clock leaf moves the chain ends, which are port registers, possibly into a gated subtree
+       more than 30 ps from the mean; and the leaves do not exist yet when the chains are stitched.
+     - medium
+     - Only the inside of each chain is reordered, after the tree. The first and last flops stay on ungated leaves
+       near the scan pins, within the port register window.
+     - the tree stage's scan order (runs/cts-3.rst); ``scripts/check_port_skew.tcl``; the scan flush
+
 Open weaknesses
 ---------------
 

@@ -233,6 +233,27 @@ route-11's worst tree pin reads 52.6 ps at SS and 50.5 ps at FF after extraction
 fell from 78.9 to 67.2 ps while its mean latency rose from 343.2 to 362.9 ps. The clock-tree check reads the slew at
 every pin of both trees at SS and FF in both modes and fails where one is over.
 
+A memory asks 50 ps of hold at every input and the SDC adds 8 ps of hold uncertainty, while most memory inputs are a
+register and a few gates away. The SDC's 10% derate on the memories' typical-only views applies to their cell delays
+and not to their setup and hold checks, as the timing reports show (``library hold time 50.00``). A memory has one
+clock pin, so one offset serves all of its inputs, and the tree stage derives it for each memory as follows. With the
+memory clocked near the mean arrival, let :math:`h_{FF}` be the hold slack of its worst input at FF and :math:`s_{SS}`
+the setup slack of its worst input at SS. The offset that clears hold with a target of 10 ps is
+:math:`o_{FF} = 10 - h_{FF}`, and on the same tree path it is :math:`o_{SS} = r \, o_{FF}` at SS, where
+:math:`r` is the ratio of the memory's clock arrivals at SS and FF (1.52 to 1.62 on release 1.0's tree). It is capped
+at :math:`s_{SS} - 5` ps. The memory's clock buffer is then fed from the net higher up its branch of the tree whose
+arrival comes nearest :math:`o_{SS}` within the cap, which clocks the memory that much earlier, and inputs that still
+miss hold keep delay cells. Clocked earlier, a memory also gives its read paths that much more time. On release 1.0's
+tree only the issued-counter memory takes an offset (43.4 ps at SS, its hold from -28.0 to +3.3 ps, an estimate from
+trial e2 in runs/cts-3.rst). The others are capped by their write-data inputs, which come from sequencer registers
+behind gates that arrive up to 70 ps after the memories, so the same inputs carry both the shortest and the longest
+paths into a memory.
+
+The scan chains are stitched at global placement, before the tree, and the tree stage orders the inside of each chain
+again by clock leaf once the tree stands, so that a hop stays within one leaf where it can. The first and last flop of
+each chain are chosen on ungated leaves within 15 ps of the mean arrival, nearest the scan pins, since they are port
+registers. Chain membership, and so the balance of the chains, does not change.
+
 Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform otherwise bars. One delay cell
 replaces about three BUFx2, so the repair after the tree inserted 2,683 cells instead of 5,762 (run route-3 against
 route-2), and the input paths of the west edge no longer carry strings of six buffers.

@@ -12,6 +12,7 @@ set_flow_dont_use
 set_wire_rc -clock -resistance [lindex $cts_clock_wire_rc 0] -capacitance [lindex $cts_clock_wire_rc 1]
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [expr {double([$block getDefUnits])}]
 
 # Clock gates
@@ -331,6 +332,70 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   estimate_parasitics -placement
 }
 report_stage 6_cts_tree
+
+# The mending and sizing above leave the arrivals of some leaves up to 53 ps off what the same database gives when
+# it is read again, and the repair below then worked on those (setup -18.5 ps and hold -24.1 ps at the end of the
+# stage on route-12's placement, against -0.5 and +1.5 ps with the new estimate), so the tree is estimated again.
+estimate_parasitics -placement
+
+# Clock buffers sized down to their loads
+# The tree builder starts the tree of every gated net with its root buffer and ends each of its H-trees in the same
+# buffer, so 677 of release 1.0's 731 BUFx24 sat behind clock gates, three of them for a load counter's 12 registers
+# (runs/cts-3.rst). From the root down, each tree buffer takes the smallest size whose loads stay within the target
+# at SS, or keeps its size. A size change drops the estimate of the nets on the cell for the next reading, so each
+# buffer is judged before any of its loads changes, and the tree is estimated again after. BUFx8 is the smallest:
+# with BUFx4 the gated branches came out slower than the rest, and the skew at SS rose from 66.0 to 89.5 ps
+# (83.2 ps with BUFx8).
+set clock_down_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set down_drivers {}
+set nets [list [[$block findBTerm core_clk] getNet] [[$block findBTerm fab_clk] getNet]]
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [$inst findITerm Y]
+        if {[lsearch -exact $clock_down_sizes $master] >= 0 && [$output getNet] ne "NULL"} { lappend down_drivers $inst }
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      if {[$output getNet] ne "NULL"} { lappend next [$output getNet] }
+    }
+  }
+  set nets $next
+}
+set resized {}
+foreach inst $down_drivers {
+  set original [$inst getMaster]
+  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  set limit [expr {max($tree_down_slew_ps, [tcl::mathfunc::max 0 {*}[lmap pin $loads { pin_slew $pin $report_corner }]])}]
+  foreach size $clock_down_sizes {
+    if {$size eq [$original getName]} break
+    $inst swapMaster [$db findMaster $size]
+    if {[tcl::mathfunc::max 0 {*}[lmap pin $loads { pin_slew $pin $report_corner }]] <= $limit} {
+      dict incr resized "[$original getName] to $size"
+      break
+    }
+    $inst swapMaster $original
+  }
+}
+puts "Clock buffers sized down: $resized"
+estimate_parasitics -placement
+report_clock_tree $out/6_cts_sized_clock.rpt
+
+# Memory clock offsets
+source flow/memory_clock.tcl
+
+# Scan chains by clock leaf
+source flow/scan_order.tcl
 
 # Setup at the slow corner and hold at the fast one, both loaded
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $repair_tns_pct -max_passes $repair_passes

@@ -18,6 +18,22 @@ set cts_slew_target_ps 58
 set cts_mend_target_ps 50
 set cts_mend_passes 3
 set cts_move_um 6
+# A tree buffer is sized down where every load stays within this slew at SS in the estimate, 13 ps under the 55 ps
+# aimed for after extraction, so that the ECO can hang a flop on a frozen leaf.
+set tree_down_slew_ps 42
+
+# Memory clock offsets (ps): the hold slack aimed for at each memory's worst input at FF, and the setup slack kept
+# at its worst input at SS
+set memory_hold_target_ps 10
+set memory_setup_reserve_ps 5
+
+# Scan order by clock leaf
+# Chain ends count as port registers, so they go on ungated leaves within this much of the mean arrival.
+set scan_end_skew_ps 15
+# A hop between leaves costs hold at FF: each ps of skew into the later branch weighs like this much wire.
+set scan_skew_weight_um 10.0
+# The SDC's early and late derate, which hold sees on both branches below the net where two leaves part
+set scan_clock_derate 0.05
 
 # Hold repair after the tree (ps)
 set hold_margin_ps 10

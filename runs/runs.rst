@@ -364,6 +364,73 @@ route-12 have the same floorplan.
      -
      - 29 cells and 1 delay cell added, 0 moved; 72,226 placed
      - 16,954 (61%)
+   * - cts-3 t1
+     - 49c64ef; release 1.0's tree stage on its rebuilt placement, to the tree (runs/cts-3.rst)
+     - clock tree, before its repair
+     - -73.5
+     - -13.0
+     - -78.4
+     -
+     -
+     - 64,514
+     -
+     - 16,046 (58%)
+   * - cts-3 t3
+     - t1 with ``-root_buf BUFx8``: 43 BUFx24 instead of 731, skew 145.7 ps at SS (not taken)
+     - clock tree, before its repair
+     - -120.6
+     - -22.1
+     - -88.6
+     -
+     -
+     - 64,514
+     -
+     - 15,872 (57%)
+   * - cts-3 d1 to d3
+     - a tree builder of our own, 8 or 12 drivers a level; 774 to 980 buffers, mean 380 to 386 ps and skew 98 to
+       114 ps at SS, a gated tree pin at 161 ps (not taken)
+     - clock tree, before its repair
+     - -78.6 to -82.8
+     - -2.2 to -4.4
+     - -80.4 to -88.3
+     -
+     -
+     - 64,514
+     -
+     - 15,717 to 15,725 (57%)
+   * - cts-3 e1
+     - t1 with the estimate after the mending and the scan order by leaf
+     - clock tree with its repair and placement; 1,163 hold cells at the stage
+     - -0.8
+     - -0.002
+     - +2.8
+     -
+     -
+     - 64,514
+     -
+     - 16,168 (58%)
+   * - cts-3 e2
+     - e1 with the memory clock offsets (the issued-counter memory 43.4 ps early at SS)
+     - clock tree with its repair and placement; 1,102 hold cells at the stage
+     - -0.8
+     - -0.002
+     - +2.8
+     -
+     -
+     - 64,514
+     -
+     - 16,161 (58%)
+   * - cts-3 e4
+     - e2 with every tree buffer sized down to its loads, BUFx8 the smallest (710 BUFx24 fewer)
+     - clock tree with its repair and placement; 1,048 hold cells at the stage
+     - -0.6
+     - -0.001
+     - +1.4
+     -
+     -
+     - 64,514
+     -
+     - 15,965 (58%)
 
 Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,
 without taps and fill. The design area counts standard cells and macros.
