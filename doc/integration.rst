@@ -161,9 +161,10 @@ plan.
 
 Sign-off judges the static drop at TT with the workload's power. In the release run (route-12) that is 120.85 mW for
 the base revision and 120.87 mW for the ECO revision (runs/signoff.csv), most of it in the memories, or about 173 mA on
-each rail at 0.7 V. The drop on VDD is 1.78% (12.5 mV, at the returned-counter memory), and sign-off's IR check passed
-on both rails. Route-12's record gives the VDD figure only, so no VSS figure of the release is quoted here. Both power
-and drop are estimates, as noted below.
+each rail at 0.7 V. The drop is 1.78% on VDD (12.5 mV, at the returned-counter memory) and 1.74% on VSS (12.2 mV, at
+the issued-counter memory). Route-12's record gives the VDD figure, and sign-off's IR check on the rebuild of release
+1.0 that runs/breakdown-1.rst describes gives both, the same on VDD. Both power and drop are estimates, as noted
+below.
 
 The limit of 3% per rail holds for the whole path from the supply to the cells, and the chip's own drop to the bumps
 adds to the block's. The chip therefore has to share the 3% between its levels. In route-12 this block uses about 1.8%

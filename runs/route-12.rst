@@ -81,6 +81,7 @@ targets), and sign-off passed::
 runs/signoff.csv is recorded from this run; only the ECO's slack, power, cell area and wire length moved. The layout
 picture drawn from route-12 is the same as route-11b's.
 
-Not covered by this run: routing on eight threads is not exactly repeatable, so a rerun of ``make signoff`` may land
-a few ps away from these figures. The memories' timing and power rest on typical-only views, so slack, power and IR
+Not covered by this run: a rerun of ``make signoff`` is not proved to repeat these figures. Route-12 repeated
+route-11, and a later rebuild to the final stage from 0d9adc2 repeated route-12 (runs/breakdown-1.rst), but route-9's
+global route once departed from route-8's on the same inputs for a cause the records cannot show (runs/route-9.rst). The memories' timing and power rest on typical-only views, so slack, power and IR
 drop are estimates.

@@ -15,19 +15,28 @@ issued and returned counter memories on the south edge, the standard-cell densit
 
 ## Status
 
-Release 1.0 is signed off. Route-12 is `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty
-build folder (commit 054a3a8, RTL 49c64ef). It builds both revisions to GDS and the hand-off views, runs every project
-check on both, and gives `SIGNOFF PASS` for adamite_fld and for adamite_fld_eco (runs/route-12.rst). signoff/pending
-is empty. The run was started at 3f9646c and its checkout was moved forward to 054a3a8 before the ECO steps; the two
-commits between change the ECO timing stage, a run record and signoff/pending, which no base stage reads.
+Release 1.0 is the signed-off release. It is commit 0d9adc2 (RTL 49c64ef), and route-12 is its run: `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder (started at 3f9646c and moved forward to
+054a3a8 before the ECO steps, with every base stage's inputs unchanged), which gives `SIGNOFF PASS` for adamite_fld
+and for adamite_fld_eco and passes every project check on both (runs/route-12.rst). To rebuild it, check out 0d9adc2
+and run `make signoff` with an empty build folder. A rebuild from 0d9adc2 to the final stage on this machine repeated
+route-12's layout and figures (runs/breakdown-1.rst).
 
-- Base revision: setup +7.9 ps at SS, hold +0.8 ps at FF, 72,202 placed cells, 0 router violations. The layout is
-  the same as route-11b's, which was route-11's repaired database taken through the last stage in place after the
-  port register clock buffers were added (runs/route-11.rst).
-- ECO revision: 29 cells of the patch and 1 delay cell added, 0 moved, routed clean, setup +4.9 ps at SS and hold
-  +1.4 ps at FF. The timing stage now routes again only the nets on a changed cell, and works hold misses off by
-  slower threshold voltage before it adds a delay cell. Its earlier reroute had cost eco-6 8.1 ps and left it at
-  -3.2 ps (runs/eco-1.rst).
+- Base revision: setup +7.874 ps at SS, hold +0.83 ps at FF, 72,202 placed cells, 10,731.5 um2 of cells, 34.3 mW in
+  the standard cells (estimate), 0 router violations.
+- ECO revision: 29 cells of the patch and 1 delay cell added, 0 moved, routed clean, setup +4.916 ps at SS and hold
+  +1.364 ps at FF (runs/eco-1.rst).
+
+Release 1.1, which takes area and power out of the same design, is in progress and is not signed off. Its goals
+stand in signoff/adamite_fld.toml (cell area at most 10,100 um2, standard-cell power at most 31.5 mW, at most 69,500
+placed cells) and are open in signoff/pending. The flow on main differs from release 1.0's in the clock-tree stage
+only: the tree is estimated again before its repair, every tree buffer is sized down to its loads, a memory whose
+inputs need hold is clocked earlier within the setup of its inputs, and the scan chains are ordered inside by clock
+leaf (runs/cts-3.rst). Route-13 and route-14 are trials of this flow from release 1.0's placement. At the end of
+global routing, route-14 has 16,549 um2 of design area against 16,949 um2 for release 1.0 at the same stage, 1,101
+hold delay cells instead of 3,224 and 33 BUFx24 instead of 743, with setup at -1.2 ps before detailed routing and no
+overflow (runs/cts-3.rst). Neither trial has reached sign-off yet (runs/runs.rst), so no figure of release 1.1 is signed
+off.
 
 | item | state |
 |---|---|
@@ -51,8 +60,8 @@ whose global-route stage made another layout from route-8's unchanged inputs for
 
 ## Targets
 
-Figures are from route-12 with `signoff run` (commit 054a3a8, RTL 49c64ef), or from a bench run (`+test=NAME`).
-Timing is sign-off's, from extracted parasitics with 5% OCV.
+The targets are release 1.0's. Figures are from route-12 with `signoff run` (commit 054a3a8, RTL 49c64ef), or from a
+bench run (`+test=NAME`). Timing is sign-off's, from extracted parasitics with 5% OCV.
 
 | target | limit | base revision | ECO revision | source |
 |---|---|---|---|---|
@@ -90,6 +99,8 @@ contain. Only its verdict SIGNOFF PASS counts as signed off.
 | `make signoff` | both revisions: every base stage to GDS and the views, the project's own checks and `signoff run` in full, then the ECO on the base's final database with the same checks and its own `signoff run`; fails if any step failed (several hours; `SIGNOFF_FLAGS=--record` records runs/signoff.csv) |
 | `make flow-report`, `make flow-picture` | placement report, trial global route and the pictures in `runs/` |
 | `make eco-src`, `make eco-check-function` | the ECO revision's sources (eco/*.patch applied to a copy in build/eco/src), then its bench and mutants against signoff/adamite_fld_eco.toml |
+| `make eco-cancel-equiv` | the proof that the ECO mutant draw's surviving `cancel` term of the bank sequencer changes no output or register (runs/eco-1.rst) |
+| `make flow-breakdown` | the workload on the final netlist for activity, then the hold delay cells, clock tree, data buffers and power by group and unit of the final layout (runs/breakdown-1.rst) |
 | `make model` | the Murphi models of the window and maintenance protocol (needs the Debian package rumur; not part of CI) |
 
 `build/` may be a link to a scratch disk. A stage is rebuilt when the content of its inputs changes.
