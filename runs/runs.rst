@@ -434,24 +434,25 @@ route-12 have the same floorplan.
    * - route-13
      - 49c64ef; cts-3 e2's tree stage, then the release flow, from release 1.0's placement in a folder of its own, eight
        threads (runs/cts-3.rst); 1,101 hold delay cells and 742 BUFx24 after the tree
-     - global route (figures); the repair stage stopped once on a pin without access and ran again; not finished
-     - -3.8
-     - -0.005
-     - +10.0
+     - detailed route and extraction (figures, before the repair; -3.8 ps, +10.0 ps and 16,743 um2 at global route);
+       the repair stage stopped once on a pin without access, and its second run was stopped to free the machine
+     - -52.8
+     - -1.883
+     - -8.8
      - 0
-     -
+     - 0
      - 64,514
      -
      - 16,743 (61%) at global route
    * - route-14
      - 49c64ef; the tree stage of 0867bd2 (cts-3 e4), then the release flow, from release 1.0's placement, four threads
        (runs/cts-3.rst); 1,101 hold delay cells and 33 BUFx24 at global route
-     - global route (figures); detailed routing not finished
-     - -1.2
-     - -0.002
-     - +10.0
+     - detailed route and extraction (figures, before the repair; -1.2 ps, +10.0 ps and 16,549 um2 at global route)
+     - -40.6
+     - -2.494
+     - +1.4
      - 0
-     -
+     - 0
      - 64,514
      -
      - 16,549 (60%) at global route
