@@ -214,8 +214,10 @@ buffers at most 40 um apart and the clock wire values fitted to the extracted cl
 0.189 fF/um, runs/correlation-1.rst). Then each macro gets a BUFx24, fed from the net one level above
 the nearest ungated ``core_clk`` leaf, which puts the macro near the mean register arrival, and placed three quarters
 of the way from that leaf to the macro's pin edge, because a macro clock pin loads 25 fF. Last, every tree driver with
-a pin over 58 ps at SS takes the next larger buffer or gate. The builder balances the branches behind the clock gates
-only coarsely, so the register tree carries a few delay buffers, and a gate whose registers are spread over the die
+a pin over 58 ps at SS takes the next larger buffer or gate. Since the builder starts and ends the tree of every gated
+net with its root buffer, every tree buffer is then sized down from the root to the smallest size, BUFx8 at least,
+whose loads stay within 42 ps at SS in the estimate, which takes 710 of 731 BUFx24 out of the tree (trial e4 in
+runs/cts-3.rst). The builder balances the branches behind the clock gates only coarsely, so the register tree carries a few delay buffers, and a gate whose registers are spread over the die
 (the sequencer's choose registers, the window entries) gives the widest spread of arrivals.
 
 The SDC limits the slew on every clock pin of both trees to 60 ps, the sign-off figure, and the tree is built to meet
