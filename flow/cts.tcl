@@ -338,6 +338,62 @@ report_stage 6_cts_tree
 # stage on route-12's placement, against -0.5 and +1.5 ps with the new estimate), so the tree is estimated again.
 estimate_parasitics -placement
 
+# Buffers of a tree, root first: buffer outputs are followed, and clock gates from their clock input
+proc tree_buffers {nets sizes} {
+  set drivers {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set output [$inst findITerm Y]
+          if {[regexp {^(.*)_ASAP7_75t_} $master -> stem] && [lsearch -exact $sizes $stem] >= 0 && \
+            [$output getNet] ne "NULL"} { lappend drivers $inst }
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set output [$inst findITerm GCLK]
+        } else {
+          continue
+        }
+        if {[$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+    set nets $next
+  }
+  return $drivers
+}
+
+# Each buffer takes the smallest of sizes, in its own threshold voltage, whose loads stay within target_ps at SS,
+# or within their present slew where that is higher
+proc size_tree_down {nets sizes target_ps} {
+  global report_corner
+  set db [ord::get_db]
+  set resized {}
+  foreach inst [tree_buffers $nets $sizes] {
+    set original [$inst getMaster]
+    regexp {^(.*)_(ASAP7_75t_.*)$} [$original getName] -> stem suffix
+    set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+    set limit [expr {max($target_ps, [tcl::mathfunc::max 0 {*}[lmap pin $loads { pin_slew $pin $report_corner }]])}]
+    foreach size $sizes {
+      if {$size eq $stem} break
+      set smaller [$db findMaster ${size}_$suffix]
+      if {$smaller eq "NULL"} continue
+      $inst swapMaster $smaller
+      if {[tcl::mathfunc::max 0 {*}[lmap pin $loads { pin_slew $pin $report_corner }]] <= $limit} {
+        dict incr resized "$stem to $size"
+        break
+      }
+      $inst swapMaster $original
+    }
+  }
+  return $resized
+}
+
 # Clock buffers sized down to their loads
 # The tree builder starts the tree of every gated net with its root buffer and ends each of its H-trees in the same
 # buffer, so 677 of release 1.0's 731 BUFx24 sat behind clock gates, three of them for a load counter's 12 registers
@@ -346,48 +402,18 @@ estimate_parasitics -placement
 # buffer is judged before any of its loads changes, and the tree is estimated again after. BUFx8 is the smallest:
 # with BUFx4 the gated branches came out slower than the rest, and the skew at SS rose from 66.0 to 89.5 ps
 # (83.2 ps with BUFx8).
-set clock_down_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set down_drivers {}
-set nets [list [[$block findBTerm core_clk] getNet] [[$block findBTerm fab_clk] getNet]]
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        set output [$inst findITerm Y]
-        if {[lsearch -exact $clock_down_sizes $master] >= 0 && [$output getNet] ne "NULL"} { lappend down_drivers $inst }
-      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set output [$inst findITerm GCLK]
-      } else {
-        continue
-      }
-      if {[$output getNet] ne "NULL"} { lappend next [$output getNet] }
-    }
-  }
-  set nets $next
-}
-set resized {}
-foreach inst $down_drivers {
-  set original [$inst getMaster]
-  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }]
-  set limit [expr {max($tree_down_slew_ps, [tcl::mathfunc::max 0 {*}[lmap pin $loads { pin_slew $pin $report_corner }]])}]
-  foreach size $clock_down_sizes {
-    if {$size eq [$original getName]} break
-    $inst swapMaster [$db findMaster $size]
-    if {[tcl::mathfunc::max 0 {*}[lmap pin $loads { pin_slew $pin $report_corner }]] <= $limit} {
-      dict incr resized "[$original getName] to $size"
-      break
-    }
-    $inst swapMaster $original
-  }
-}
+set clock_nets [list [[$block findBTerm core_clk] getNet] [[$block findBTerm fab_clk] getNet]]
+set resized [size_tree_down $clock_nets {BUFx8 BUFx12 BUFx16f BUFx24} $tree_down_slew_ps]
 puts "Clock buffers sized down: $resized"
+
+# Scan enable buffers sized down to their loads
+# The placement's electrical repair sizes every buffer for its library's target slew, about 40 ps, so in release
+# 1.0 the scan_en tree had 388 BUFx16f at 22 loads each (runs/breakdown-1.rst). The enable is held constant in
+# both modes and has no timing path, so its buffers only need the slew limit. The target leaves half of the
+# 320 ps limit for the routed wire, which the placement estimate reads low on long nets.
+set resized [size_tree_down [list [[$block findBTerm scan_en] getNet]] \
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} $scan_enable_slew_ps]
+puts "Scan enable buffers sized down: $resized"
 estimate_parasitics -placement
 report_clock_tree $out/6_cts_sized_clock.rpt
 

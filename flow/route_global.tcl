@@ -23,7 +23,9 @@ report_clock_tree $out/7_1_groute_clock.rpt
 
 # Repair on global-route parasitics
 # Long nets get buffers whatever their estimated slew: in the first routed run a 105 um net behind one BUFx6f read
-# 480 ps of slew after extraction while the route estimate had passed it.
+# 480 ps of slew after extraction while the route estimate had passed it. The repair stage now mends slew on the
+# extracted wires, so the limit only catches nets of that length. At 50 um it placed 3,461 repeaters (3.6% of the
+# design area) where most nets needed none, and at 100 um 248 (runs/route-15.rst).
 repair_design -max_wire_length $max_wire_um
 global_route -start_incremental
 detailed_placement

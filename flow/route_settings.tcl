@@ -21,6 +21,8 @@ set cts_move_um 6
 # A tree buffer is sized down where every load stays within this slew at SS in the estimate, 13 ps under the 55 ps
 # aimed for after extraction, so that the ECO can hang a flop on a frozen leaf.
 set tree_down_slew_ps 42
+# The scan_en tree's buffers are sized down to this slew at SS, half the data limit.
+set scan_enable_slew_ps 160
 
 # Memory clock offsets (ps): the hold slack aimed for at each memory's worst input at FF, and the setup slack kept
 # at its worst input at SS
@@ -42,7 +44,7 @@ set hold_buffer_pct 40
 set hold_cells {*/HB*xp67_ASAP7_75t_*}
 
 # Routing
-set max_wire_um 50
+set max_wire_um 100
 set route_iterations 64
 
 # Finishing

@@ -85,6 +85,23 @@ set resized [size_worst_paths $size_target_ps 40 $size_steps]
 add_to_report puts "[llength $resized] cells sized up: [join [lmap inst $resized {$inst getName}] {, }]"
 report_slack "sized, before the reroute"
 
+# Leakage by slower threshold voltage
+# Most cells have far more setup slack than their threshold voltage needs, and release 1.0 leaked 1.46 mW of its
+# standard cells' 34.3 mW at TT. Combinational cells step to a slower threshold voltage where every output keeps
+# the room below at SS (flow/sizing.tcl). The room covers the gates that the ECO adds to a base path and what its
+# reroute took (15.9 ps in eco-7). The slew guard keeps a fifth of the limit for nets that a reroute lengthens.
+set leakage_room_ps 60
+set leakage_floors_ps {300 200 150 100 80 60}
+set leakage_slew_guard_ps 256
+set slowed [slow_idle_cells $leakage_room_ps $leakage_floors_ps $leakage_slew_guard_ps $out/7_3_repair.spef]
+set vt_counts {}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} { dict incr vt_counts $vt }
+}
+add_to_report puts [format "leakage: %d cells at a slower threshold voltage; cells at SLVT %d, LVT %d, RVT %d" $slowed \
+  [dict get $vt_counts SL] [dict get $vt_counts L] [dict get $vt_counts R]]
+report_slack "threshold voltage stepped for leakage"
+
 # Hold by slower threshold voltage
 # The reroute at the end of the repair stage took route-8's scan input p5_key_reply_q[49]/SI from +0.5 to -0.2 ps
 # at FF. A threshold-voltage step keeps the footprint and the wires, so it needs no reroute and the extracted

@@ -249,3 +249,108 @@ proc split_slow_nets {limit_ps margin_pct} {
   }
   return [list $slow_nets $split_nets $twins]
 }
+
+# Leakage recovered by slower threshold voltage
+# A combinational cell whose every output keeps room_ps of setup slack at SS takes the next slower threshold voltage
+# (SLVT to LVT, LVT to RVT), which keeps its footprint and wires, so the extracted parasitics stay annotated and
+# nothing is rerouted. Cells are stepped in rounds from the largest slack down through the floors in steps_ps. After
+# each round, a stepped cell whose output fell under room_ps, or whose nets went over guard_ps of slew, goes back and
+# is not tried again, and a round that leaves the worst slack lower goes back whole. Registers, clock gates, memories,
+# cells on clock nets and cells without a timed output are left alone. Returns the number of cells that kept a
+# slower threshold voltage.
+proc vt_worst_output {pins} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Worst slew in ps at any pin of the nets that pins drive
+proc vt_worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin]] {
+      set slew [get_property $load slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+
+# A change of master leaves the timer with stale wires on the cell's nets: on route-14's routed database a round
+# that was then taken back whole still read -668.6 ps, and -40.6 ps again once the extraction was read anew. So the
+# extraction is read again after every batch of changes.
+proc reannotate {spef} {
+  global corners
+  foreach corner $corners { read_spef -corner $corner $spef }
+}
+
+proc slow_idle_cells {room_ps steps_ps guard_ps spef} {
+  set db [ord::get_db]
+  set candidates {}
+  set barred {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} continue
+    if {![regexp {_ASAP7_75t_(SL|L)$} [$master getName]] || [string match ICG* [$master getName]]} continue
+    foreach other [$inst getITerms] {
+      if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} { dict set barred $inst 1 }
+    }
+    if {[get_property $pin slack_max] eq "INF"} { dict set barred $inst 1 }
+    dict lappend candidates $inst $pin
+  }
+  foreach inst [dict keys $barred] { dict unset candidates $inst }
+  set kept 0
+  foreach floor $steps_ps {
+    set worst_before [sta::worst_slack_cmd max]
+    # Every slack is read before the first change, since a reading after a change waits for the timer.
+    set chosen [dict keys [dict filter $candidates script {inst pins} { expr {[vt_worst_output $pins] >= $floor} }]]
+    set stepped {}
+    foreach inst $chosen {
+      regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> stem vt
+      set slower [$db findMaster ${stem}[expr {$vt eq "SL" ? "L" : "R"}]]
+      if {$slower eq "NULL"} continue
+      dict set stepped $inst [$inst getMaster]
+      $inst swapMaster $slower
+    }
+    reannotate $spef
+    set returned 0
+    while {[dict size $stepped]} {
+      set back {}
+      dict for {inst master} $stepped {
+        set pins [dict get $candidates $inst]
+        if {[vt_worst_output $pins] < $room_ps || [vt_worst_slew $pins] > $guard_ps} { lappend back $inst }
+      }
+      if {![llength $back]} break
+      foreach inst $back {
+        $inst swapMaster [dict get $stepped $inst]
+        dict unset stepped $inst
+        dict unset candidates $inst
+      }
+      reannotate $spef
+      incr returned [llength $back]
+    }
+    if {[sta::worst_slack_cmd max] < $worst_before - 1e-13} {
+      dict for {inst master} $stepped {
+        $inst swapMaster $master
+        dict unset candidates $inst
+      }
+      incr returned [dict size $stepped]
+      set stepped {}
+      reannotate $spef
+    }
+    # A cell now at RVT has no slower step.
+    dict for {inst master} $stepped {
+      if {[string match *_R [[$inst getMaster] getName]]} { dict unset candidates $inst }
+    }
+    incr kept [dict size $stepped]
+    add_to_report puts [format "leakage: floor %d ps, %d cells stepped, %d of them returned, setup %.1f ps" \
+      $floor [expr {[dict size $stepped] + $returned}] $returned [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  }
+  return $kept
+}
