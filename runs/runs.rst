@@ -456,6 +456,41 @@ route-12 have the same floorplan.
      - 64,514
      -
      - 16,549 (60%) at global route
+   * - cts-3 e5
+     - e4 with the ``scan_en`` tree's buffers sized down to 160 ps at SS (379 BUFx16f to BUFx2 to BUFx6f;
+       runs/route-15.rst)
+     - clock tree with its repair and placement; 1,048 hold cells at the stage
+     - -0.6
+     - -0.001
+     - +1.4
+     -
+     -
+     - 64,514
+     -
+     - 15,880 (57%)
+   * - route-15a
+     - 49c64ef; route-14's tree stage, global-route stage alone with the wire limit at 100 um, three threads
+       (runs/route-15.rst); 248 repeaters in 237 nets instead of 3,461 in 2,837
+     - global route
+     - -8.7
+     - -0.118
+     - +8.4
+     - 0
+     -
+     - 64,514
+     - 66,994
+     - 16,057 (58%)
+   * - route-15b
+     - as route-15a without a wire limit; 11 repeaters in 6 nets
+     - global route
+     - -8.2
+     - -0.100
+     - +8.4
+     - 0
+     -
+     - 64,514
+     - 66,742
+     - 15,987 (58%)
 
 Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,
 without taps and fill. The design area counts standard cells and macros.
