@@ -117,3 +117,29 @@ overflow. Detailed routing ended with 0 violations in 40 minutes. The extraction
 against route-14's -40.6 ps, with ``u_pending_window.equal1_q[6]`` worst; we did not trace the difference. The repair
 stage took it to +15.1 ps on its own estimate with 277 cells resized, 274 of them to a faster threshold voltage, and
 2 hold cells. Its reroute stopped once on a pin without access (DRT-1231) and ran again, as in route-13.
+
+That second run did not converge. Extraction had found 95 pins over the 320 ps slew limit, up to 354 ps (route-14
+had 3 nets), on long nets that the 100 um limit no longer buffers, and the stage's electrical repair put 40 buffers
+into 28 of them, most in the request band between the macro rows. The reroute held 5 to 8 markers up to its 40th
+iteration and then rose to 222, mostly M2 end-of-line keep-outs (159) around x = 80 to 99 um, y = 140 to 149 um,
+under way 1's bank 0 macro, where broadcast nets of 30 to 50 loads from the pending window's compare logic run::
+
+   violation type: Lef58EolKeepOut
+           srcs: net:net1463 net:net1458
+           bbox = (89.3570, 142.9740) - (89.3830, 142.9920) on Layer M2
+   route round 1: 222 markers
+
+The second round stopped on two new pins without access, and route-15 was stopped in the stage's third run. The
+wire limit moved the slew repair from before routing, where a buffer is placed freely, to the routed database, where
+each buffer lands in a crowded row and its reroute disturbs its neighbours.
+
+Route-16, the release run
+-------------------------
+
+Route-16 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout with an empty build folder at bb9847a
+(ff1f8b4's flow), eight threads, started before route-15 had reached its repair stage. Synthesis to the end of
+detailed routing repeated route-15 to the figure: the tree stage's sizing, 251 repeaters in 241 nets and 113 hold cells at global
+route, -9.1 ps and +9.9 ps there, 0 router violations, -75.9 ps extracted, and the repair's 274 threshold-voltage
+steps to +15.1 ps. Its reroute then followed route-15's markers (6 up to the 40th iteration, 32, then 272 at the
+49th). It was stopped in the repair stage at 18:31, since it could no longer reach sign-off, and release 1.1 has no
+run. Six and eight threads gave the same result through the first repair.

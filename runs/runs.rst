@@ -491,6 +491,33 @@ route-12 have the same floorplan.
      - 64,514
      - 66,742
      - 15,987 (58%)
+   * - route-15
+     - 49c64ef; the flow of ff1f8b4 (cts-3 e5's tree stage, 100 um wire limit, the leakage step) from release 1.0's
+       placement, six threads (runs/route-15.rst); 251 repeaters and 113 hold cells at global route
+     - repair stage: its reroute stopped on pins without access twice, after 222 markers in its first round, and
+       was stopped in its third run (figures are the extraction's, before the repair; -9.1 ps, +9.9 ps at global
+       route)
+     - -75.9
+     - -5.683
+     - -3.0
+     - 0
+     - 0 after detailed route, 222 in the repair's reroute
+     - 64,514
+     - 66,956 at global route
+     - 15,969 (58%) at global route
+   * - route-16
+     - 49c64ef; ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at bb9847a, eight threads, the release
+       1.1 attempt
+     - repeated route-15 to the first repair; stopped in the repair stage's reroute (32, then 272 markers) when it
+       could no longer reach sign-off
+     - -75.9
+     - -5.683
+     - -3.0
+     - 0
+     - 0 after detailed route
+     - 64,514
+     - 66,956 at global route
+     - 15,969 (58%) at global route
 
 Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,
 without taps and fill. The design area counts standard cells and macros.
