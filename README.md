@@ -29,14 +29,17 @@ route-12's layout and figures (runs/breakdown-1.rst).
 
 Release 1.1, which takes area and power out of the same design, is in progress and is not signed off. Its goals
 stand in signoff/adamite_fld.toml (cell area at most 10,100 um2, standard-cell power at most 31.5 mW, at most 69,500
-placed cells) and are open in signoff/pending. The flow on main differs from release 1.0's in the clock-tree stage
-only: the tree is estimated again before its repair, every tree buffer is sized down to its loads, a memory whose
-inputs need hold is clocked earlier within the setup of its inputs, and the scan chains are ordered inside by clock
-leaf (runs/cts-3.rst). Route-13 and route-14 are trials of this flow from release 1.0's placement. At the end of
-global routing, route-14 has 16,549 um2 of design area against 16,949 um2 for release 1.0 at the same stage, 1,101
-hold delay cells instead of 3,224 and 33 BUFx24 instead of 743, with setup at -1.2 ps before detailed routing and no
-overflow (runs/cts-3.rst). Neither trial has reached sign-off yet (runs/runs.rst), so no figure of release 1.1 is signed
-off.
+placed cells) and are open in signoff/pending. The flow on main differs from release 1.0's in three stages. The tree
+stage estimates the tree again before its repair, sizes every tree buffer down to its loads, clocks a memory whose
+inputs need hold earlier within the setup of its inputs, orders the scan chains inside by clock leaf, and sizes the
+`scan_en` tree down to 160 ps of slew (runs/cts-3.rst). The global-route stage buffers only nets over 100 um instead
+of 50 um. The last sizing stage steps combinational cells with 60 ps of setup to spare to a slower threshold voltage.
+On release 1.0's placement this flow has 9,751 um2 of cells and 66,956 cells at global route, against 10,731 um2 and
+72,195 cells for release 1.0 at the same stage, with setup -9.1 ps and no overflow (runs/route-15.rst). Route-16, a
+`make signoff` from a clean checkout at bb9847a, repeated that run up to the repair stage, where both were stopped. The
+long nets that the 100 um limit leaves unbuffered break the slew limit once extracted (95 pins, up to 354 ps), and
+the repair's 40 buffers in the crowded request band left the reroute with 222 markers. So no run of release 1.1 has
+reached sign-off, and no figure of it is signed off.
 
 | item | state |
 |---|---|
@@ -93,7 +96,7 @@ contain. Only its verdict SIGNOFF PASS counts as signed off.
 |---|---|
 | `make test` | the CI test (about 25 minutes on 8 threads): bench, design and lock checks, mutants and coverage, the flow through global placement, the project's floorplan and scan checks, signoff's early run on the placed database, and the ECO revision's bench and mutants on the patched sources |
 | `make flow-place` | synthesis, floorplan, power grid, scan, global and detailed placement, each stage with a checkpoint in `build/adamite_fld/` |
-| `make flow-final` | the clock tree, global and detailed routing, extraction, the repair on extracted parasitics, a last stage in place (sizing of the worst paths, hold by threshold voltage, split of nets near the slew limit), finishing and the GDS |
+| `make flow-final` | the clock tree, global and detailed routing, extraction, the repair on extracted parasitics, a last stage in place (sizing of the worst paths, threshold voltage stepped for leakage and for hold, split of nets near the slew limit), finishing and the GDS |
 | `make flow-views` | the hand-off views: LEF, Liberty at SS and FF (one session each), SDC and SPEF |
 | `make final-checks` | the project's checks of the final layout: clock tree (latency, skew and slew at every tree pin) in both modes, port register skew against 30 ps, scan flush of every chain, four-state reset simulation |
 | `make signoff` | both revisions: every base stage to GDS and the views, the project's own checks and `signoff run` in full, then the ECO on the base's final database with the same checks and its own `signoff run`; fails if any step failed (several hours; `SIGNOFF_FLAGS=--record` records runs/signoff.csv) |
