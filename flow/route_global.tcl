@@ -23,10 +23,11 @@ report_clock_tree $out/7_1_groute_clock.rpt
 
 # Repair on global-route parasitics
 # Long nets get buffers whatever their estimated slew: in the first routed run a 105 um net behind one BUFx6f read
-# 480 ps of slew after extraction while the route estimate had passed it. The repair stage now mends slew on the
-# extracted wires, so the limit only catches nets of that length. At 50 um it placed 3,461 repeaters (3.6% of the
-# design area) where most nets needed none, and at 100 um 248 (runs/route-15.rst).
-repair_design -max_wire_length $max_wire_um
+# 480 ps of slew after extraction while the route estimate had passed it. At 50 um the limit placed 3,461 repeaters
+# (3.6% of the design area) where most nets needed none, and at 100 um 251. With 100 um alone, extraction then found
+# 95 pins over the slew limit, and the repair stage's buffers for them crowded its reroute (route-15). The slew
+# margin buffers the nets near the limit here instead, which left 31 such pins (route-18, runs/route-15.rst).
+repair_design -max_wire_length $max_wire_um -slew_margin $global_slew_margin_pct
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/7_1_congestion_repair.rpt

@@ -45,6 +45,8 @@ set hold_cells {*/HB*xp67_ASAP7_75t_*}
 
 # Routing
 set max_wire_um 100
+# The global-route estimate reads long nets' slew low, so the global-route repair keeps this margin (%).
+set global_slew_margin_pct 20
 set route_iterations 64
 
 # Finishing

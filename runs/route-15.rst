@@ -119,7 +119,7 @@ stage took it to +15.1 ps on its own estimate with 277 cells resized, 274 of the
 2 hold cells. Its reroute stopped once on a pin without access (DRT-1231) and ran again, as in route-13.
 
 That second run did not converge. Extraction had found 95 pins over the 320 ps slew limit, up to 354 ps (route-14
-had 3 nets), on long nets that the 100 um limit no longer buffers, and the stage's electrical repair put 40 buffers
+had 13), on long nets that the 100 um limit no longer buffers, and the stage's electrical repair put 40 buffers
 into 28 of them, most in the request band between the macro rows. The reroute held 5 to 8 markers up to its 40th
 iteration and then rose to 222, mostly M2 end-of-line keep-outs (159) around x = 80 to 99 um, y = 140 to 149 um,
 under way 1's bank 0 macro, where broadcast nets of 30 to 50 loads from the pending window's compare logic run::
@@ -143,3 +143,62 @@ route, -9.1 ps and +9.9 ps there, 0 router violations, -75.9 ps extracted, and t
 steps to +15.1 ps. Its reroute then followed route-15's markers (6 up to the 40th iteration, 32, then 272 at the
 49th). It was stopped in the repair stage at 18:31, since it could no longer reach sign-off, and release 1.1 has no
 run. Six and eight threads gave the same result through the first repair.
+
+Route-17 and route-18
+---------------------
+
+Two changes were tried from route-15's tree stage database, six threads each, to keep the slew repair ahead of
+routing. Route-17 lowers the wire limit to 75 um. Route-18 keeps 100 um and gives the global-route stage's electrical
+repair a 20% slew margin, so that nets close to the limit in the global-route estimate are buffered there. Against
+route-15 and route-14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - repeaters at global route
+     - global route setup / hold
+     - design area (um2)
+     - extracted setup WNS / TNS
+     - pins over the slew limit, extracted
+     - repair buffers
+     - markers after the reroute's first round
+   * - route-14, 50 um
+     - 3,461 in 2,837 nets
+     - -1.2 / +10.0 ps
+     - 16,549
+     - -40.6 ps / -2.49 ns
+     - 13
+     - 4 in 3 nets
+     - 1
+   * - route-15, 100 um
+     - 251 in 241 nets
+     - -9.1 / +9.9 ps
+     - 15,969
+     - -75.9 ps / -5.68 ns
+     - 95
+     - 40 in 28 nets
+     - 222
+   * - route-17, 75 um
+     - 950 in 879 nets
+     - -2.0 / +9.0 ps
+     - 16,105
+     - -87.5 ps / -2.61 ns
+     - 71
+     - 23 in 14 nets
+     - 142
+   * - route-18, 100 um, 20% slew margin
+     - 303 in 267 nets
+     - -9.5 / +10.0 ps
+     - 15,973
+     - -68.3 ps / -3.16 ns
+     - 31
+     - 16 in 11 nets
+     - 50
+
+Every one of these reroutes, route-14's too, keeps a few markers (1 to 8) through its first 40 iterations, where
+release 1.0's repair stage cleared 1,242 to 0 by its 19th. Release 1.0's reroute took up 323 nets. The persistent
+markers were not located in this session, so the cause is open. It came with the new tree stage (route-14 has the
+release's wire limit), and the extra buffers of the slew repair make it worse. The flow takes route-18's slew margin,
+which left the fewest markers of the runs with the 100 um limit. Route-17 and route-18 were stopped in the
+reroute's second round at the end of the session, so none of these runs has reached the last stages or sign-off.

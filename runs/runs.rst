@@ -518,6 +518,32 @@ route-12 have the same floorplan.
      - 64,514
      - 66,956 at global route
      - 15,969 (58%) at global route
+   * - route-17
+     - 49c64ef; route-15's tree stage, then the flow with a 75 um wire limit, six threads (runs/route-15.rst); 950
+       repeaters and 81 hold cells at global route (-2.0 ps, +9.0 ps there)
+     - repair stage: 142 markers after the reroute's first round, stopped in its second (figures are the
+       extraction's, before the repair)
+     - -87.5
+     - -2.610
+     -
+     - 0
+     - 0 after detailed route, 142 in the repair's reroute
+     - 64,514
+     - 67,608 at global route
+     - 16,105 (58%) at global route
+   * - route-18
+     - 49c64ef; route-15's tree stage, then the flow with the 100 um limit and a 20% slew margin at global route, six
+       threads (runs/route-15.rst); 303 repeaters and 83 hold cells at global route (-9.5 ps, +10.0 ps there)
+     - repair stage: stopped once on a pin without access, then 50 markers after the reroute's first round, stopped
+       in its second (figures are the extraction's, before the repair)
+     - -68.3
+     - -3.163
+     -
+     - 0
+     - 0 after detailed route, 50 in the repair's reroute
+     - 64,514
+     - 66,975 at global route
+     - 15,973 (58%) at global route
 
 Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,
 without taps and fill. The design area counts standard cells and macros.
