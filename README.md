@@ -33,13 +33,17 @@ placed cells) and are open in signoff/pending. The flow on main differs from rel
 stage estimates the tree again before its repair, sizes every tree buffer down to its loads, clocks a memory whose
 inputs need hold earlier within the setup of its inputs, orders the scan chains inside by clock leaf, and sizes the
 `scan_en` tree down to 160 ps of slew (runs/cts-3.rst). The global-route stage buffers only nets over 100 um instead
-of 50 um. The last sizing stage steps combinational cells with 60 ps of setup to spare to a slower threshold voltage.
-On release 1.0's placement this flow has 9,751 um2 of cells and 66,956 cells at global route, against 10,731 um2 and
-72,195 cells for release 1.0 at the same stage, with setup -9.1 ps and no overflow (runs/route-15.rst). Route-16, a
+of 50 um, and also buffers the nets within 20% of the slew limit. The last sizing stage steps combinational cells
+with 60 ps of setup to spare to a slower threshold voltage. On release 1.0's placement and without the slew margin
+(route-15), this flow has 9,751 um2 of cells and 66,956 cells at global route, against 10,731 um2 and 72,195 cells for
+release 1.0 at the same stage, with setup -9.1 ps and no overflow (runs/route-15.rst). The margin adds 52 repeaters
+(route-18, 66,975 cells). Route-16, a
 `make signoff` from a clean checkout at bb9847a, repeated that run up to the repair stage, where both were stopped. The
 long nets that the 100 um limit leaves unbuffered break the slew limit once extracted (95 pins, up to 354 ps), and
-the repair's 40 buffers in the crowded request band left the reroute with 222 markers. So no run of release 1.1 has
-reached sign-off, and no figure of it is signed off.
+the repair's 40 buffers in the crowded request band left the reroute with 222 markers. With the slew margin
+(route-18) extraction found 31 such pins and the reroute's first round left 50 markers. Every reroute of the new tree
+stage keeps a few markers that release 1.0's cleared, route-14's with the 50 um limit too, and their cause is open
+(runs/route-15.rst). So no run of release 1.1 has reached sign-off, and no figure of it is signed off.
 
 | item | state |
 |---|---|
