@@ -147,8 +147,9 @@ mapping), about 1,460 clock tree cells, 3,018 hold delay cells and about 3,400 b
 
 Release 1.1 takes out the cells that length and default sizing placed rather than timing. The global-route stage
 buffers only nets longer than 100 um. Nets of route-1's 105 um, whose slew the global-route estimate read far too
-low, are still buffered there, and every other slew miss is mended on the extracted wires by the repair stage. This
-took the repeaters at global route from 3,461 to 251 (runs/route-15.rst). The ``scan_en`` tree is held constant in
+low, are still buffered there. The global-route repair also buffers every net within 20% of the slew limit, since
+that estimate reads long nets low, and the repair stage mends what remains on the extracted wires. This took the
+repeaters at global route from 3,461 to 303 (route-18 in runs/route-15.rst). The ``scan_en`` tree is held constant in
 both modes and has no timed path, so the tree stage sizes its buffers down to 160 ps of slew at SS, half the 320 ps
 limit, in place of the placement's 40 ps. The last sizing stage then steps combinational cells to a slower threshold
 voltage (SLVT to LVT, LVT to RVT) wherever every output keeps 60 ps of setup slack at SS, which keeps the footprint
