@@ -534,8 +534,8 @@ route-12 have the same floorplan.
    * - route-18
      - 49c64ef; route-15's tree stage, then the flow with the 100 um limit and a 20% slew margin at global route, six
        threads (runs/route-15.rst); 303 repeaters and 83 hold cells at global route (-9.5 ps, +10.0 ps there)
-     - repair stage: stopped once on a pin without access, then 50 markers after the reroute's first round, stopped
-       in its second (figures are the extraction's, before the repair)
+     - repair stage: stopped once on a pin without access, then 50 markers after each of the reroute's first two
+       rounds, stopped in its third (figures are the extraction's, before the repair)
      - -68.3
      - -3.163
      -
