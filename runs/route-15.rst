@@ -198,7 +198,7 @@ route-15 and route-14:
 
 Every one of these reroutes, route-14's too, keeps a few markers (1 to 8) through its first 40 iterations, where
 release 1.0's repair stage cleared 1,242 to 0 by its 19th. Release 1.0's reroute took up 323 nets. The persistent
-markers were not located in this session, so the cause is open. It came with the new tree stage (route-14 has the
+markers were not located, so the cause is open. It came with the new tree stage (route-14 has the
 release's wire limit), and the extra buffers of the slew repair make it worse. The flow takes route-18's slew margin,
 which left the fewest markers of the runs with the 100 um limit. Route-18's second round, with the cells beside
 the markers moved, ended with 50 markers again. Route-17 was stopped in its second round and route-18 in its third,
