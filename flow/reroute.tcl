@@ -100,34 +100,6 @@ proc unroute {nets} {
   }
 }
 
-# Wires kept through the end of an incremental global route
-# Any cell change inside global_route -start_incremental and -end_incremental marks the cell's nets, and the end
-# of the window takes up the detailed wires of every marked net, a threshold-voltage swap too (shown on route-9's
-# routed database). The wires of nets that need no new route are copied onto holder nets before the window closes
-# and copied back after it. Returns the holders by net name.
-proc hold_wires {nets} {
-  global block
-  set holders {}
-  foreach net $nets {
-    if {[$net getWire] eq "NULL"} continue
-    set holder [odb::dbNet_create $block wire_hold_[dict size $holders]]
-    [odb::dbWire_create $holder] append [$net getWire]
-    dict set holders [$net getName] $holder
-  }
-  return $holders
-}
-
-proc restore_wires {holders} {
-  global block
-  dict for {name holder} $holders {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    [odb::dbWire_create $net] append [$holder getWire]
-    odb::dbNet_destroy $holder
-    $net clearGuides
-  }
-}
-
 # Net names listed one a line, as a dictionary of nets
 proc read_nets {file} {
   global block

@@ -198,28 +198,8 @@ check_placement -verbose
 global_connect
 
 # Global route of the changed nets
-# The routed database carries guides for every net, and the detailed router lays new wires along every guide it
-# is given, on top of the wires already there. So the guides are kept only on the nets that have lost their wires.
-# The nets of cells that only changed threshold voltage keep their wires (kept).
-proc route_globally {nets kept} {
-  global out
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  }
-  set holders [hold_wires $kept]
-  global_route -end_incremental -congestion_report_file $out/7_3_congestion.rpt -verbose
-  restore_wires $holders
-  set unrouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-    } elseif {[llength [$net getGuides]]} {
-      incr unrouted
-    }
-  }
-  return $unrouted
-}
-
+# The nets of changed cells lose their wires and get new global routes. The end of the incremental window also
+# takes up the nets of cells that only changed threshold voltage (shown on route-9's routed database).
 set touched {}
 dict for {name inst} $changed {
   foreach iterm [$inst getITerms] {
@@ -231,22 +211,31 @@ dict for {name inst} $changed {
 # Nets of pins that the detailed router found no access to in an earlier run of this stage (flow/reroute.tcl)
 set blocked_file $out/7_3_repair_blocked.txt
 set touched [dict merge $touched [read_nets $blocked_file] $split_nets]
+unroute [dict values $touched]
+global_route -end_incremental -congestion_report_file $out/7_3_congestion.rpt -verbose
+add_to_report puts "nets of changed cells routed globally: [dict size $touched]"
 
-# Nets whose cells changed threshold voltage only, and none of whose cells changed otherwise. In route-9 about a
-# thousand such nets were routed again, and one of them kept an M3 spacing marker at a VDD via stack through every
-# round, where its wire from the route stage had been legal.
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $original_master $name] || [dict exists $changed $name]
-      || [dict get $original_master $name] eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[signal_net $net] && ![dict exists $touched [$net getName]]} { dict set kept [$net getName] $net }
-  }
+# Every net routed again along its guides
+# A net that kept its wire used to lose its guides here, and the detailed router then treated that wire as
+# fixed. In route-15, route-16 and route-18 the reroute of the changed nets alone kept 3 to 8 markers against such
+# wires through 40 iterations, grew to 50 to 222 markers after them, and the runs that went on to move cells beside
+# the markers stopped on DRT-1231. So every signal wire is taken out here and the whole block is routed as in the
+# route stage. The changed nets have their new global routes, and every other net has the guides that the route
+# stage saved from its own wires, so those wires come back close to what the extraction read.
+set rerouted 0
+set unguided 0
+foreach net [$block getNets] {
+  if {![signal_net $net]} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr rerouted
+  if {![llength [$net getGuides]]} { incr unguided }
 }
-add_to_report puts "nets of threshold-voltage swaps kept with their wires: [dict size $kept]"
-set rerouted [route_globally [dict values $touched] [dict values $kept]]
+add_to_report puts "nets routed again along their guides: $rerouted, nets without guides: $unguided"
+if {$unguided} {
+  set_global_routing_layer_adjustment M5-M7 0.10
+  route_unwired_nets $out/7_3_congestion_all.rpt
+}
 
 # Detailed route, then rounds on the markers that it leaves (flow/reroute.tcl)
 set repair_route_rounds 5

@@ -40,6 +40,7 @@ foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -flat -only_
   dict set port_cells [get_full_name $cell] 1
 }
 set early_pins {}
+set late_pins {}
 dict for {clock pins} [::clock_arrival::latencies] {
   foreach corner $corners {
     set times {}
@@ -54,8 +55,7 @@ dict for {clock pins} [::clock_arrival::latencies] {
       if {![dict exists $by_corner $corner] || ![dict exists $port_cells [get_full_name [$pin instance]]]} continue
       set skew [expr {[dict get $by_corner $corner] * 1e12 - $mean}]
       if {$skew < -$port_skew_target_ps} { dict set early_pins [get_full_name $pin] [format "%.1f ps at %s" $skew $corner] }
-      if {$skew > $port_skew_target_ps} { add_to_report puts [format "port register %s %+.1f ps at %s, left" \
-        [get_full_name $pin] $skew $corner] }
+      if {$skew > $port_skew_target_ps} { dict set late_pins [get_full_name $pin] [format "%+.1f ps at %s" $skew $corner] }
     }
   }
 }
@@ -74,16 +74,75 @@ dict for {name skew} $early_pins {
 }
 report_slack "port register clocks delayed"
 
-# Sizing in place
-# The reroute at the end of the repair stage changes the wires of about a thousand nets, and in route-7 it took
-# the reply hash's endpoint compare from the repair's margin to -2.8 ps. The worst paths' cells take larger sizes
-# where they fit without moving a neighbour, and only the nets with wire on M1 to M3 within half a micron of those
-# cells are routed again, so the rest of the layout keeps its extracted wires.
-set size_target_ps 3
+# A port register more than port_skew_target_ps behind the mean takes the next larger size of the buffer that drives
+# its clock pin. In route-19 two scan chain ends stood 30.4 and 30.5 ps behind the mean at SS, on leaves of 24
+# registers, and neither leaf buffer had room beside it, so the buffer may move in legalization below. The leaf's
+# other registers arrive earlier with it.
+set leaf_buffers {}
+dict for {name skew} $late_pins {
+  set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+  set buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  set larger [expr {$buffer eq "NULL" || ![string match BUF* [[$buffer getMaster] getName]] ? "" \
+    : [next_size [[$buffer getMaster] getName]]}]
+  if {$buffer ne "NULL" && $buffer in $leaf_buffers} {
+    add_to_report puts "port register $name $skew behind the mean: [$buffer getName] already sized up"
+  } elseif {$larger ne ""} {
+    $buffer swapMaster [[ord::get_db] findMaster $larger]
+    lappend leaf_buffers $buffer
+    add_to_report puts "port register $name $skew behind the mean: [$buffer getName] sized up to $larger"
+  } else {
+    add_to_report puts "port register $name $skew behind the mean, left"
+  }
+}
+
+# Threshold voltage and sizing of the worst paths
+# The repair stage routes the whole block again, and in route-19 that reroute took the reply hash's endpoint
+# compare from the repair's +4.2 ps to -27.4 ps. The worst paths' cells first take a faster threshold voltage,
+# which keeps their wires, and then larger sizes where they fit without moving a neighbour. Only the nets with wire
+# on M1 to M3 within half a micron of the sized cells are routed again, so the rest keeps its extracted wires.
+set vt_target_ps 10
+set vt_steps 2
+set faster [size_worst_paths $vt_target_ps 60 $vt_steps next_faster_vt]
+reannotate $out/7_3_repair.spef
+add_to_report puts "[llength $faster] cells at a faster threshold voltage: [join [lmap inst $faster {$inst getName}] {, }]"
+report_slack "threshold voltage stepped for setup"
+
+set size_target_ps 5
 set size_steps 2
-set resized [size_worst_paths $size_target_ps 40 $size_steps]
+set resized [concat [size_worst_paths $size_target_ps 40 $size_steps] $leaf_buffers]
 add_to_report puts "[llength $resized] cells sized up: [join [lmap inst $resized {$inst getName}] {, }]"
-report_slack "sized, before the reroute"
+report_slack "sized in place"
+
+# In route-19 sizing in place stopped at +0.1 ps on that compare, whose cells were all SLVT already and had no room
+# for a larger size. What is left under the target goes to the resizer, inside an incremental global route as in
+# the repair stage, with sizing and pin swaps only. Its cells may move in legalization below, and their nets are
+# routed again with the others.
+proc cell_pins {inst} {
+  set pins [list [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { lappend pins [[$iterm getMTerm] getName] [[$iterm getNet] getName] }
+  }
+  return $pins
+}
+
+if {[sta::worst_slack_cmd max] * 1e12 < $size_target_ps} {
+  set states {}
+  foreach inst [$block getInsts] { dict set states [$inst getName] [cell_pins $inst] }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $size_target_ps -repair_tns $repair_tns_pct -sequence sizeup,swap \
+    -skip_gate_cloning -skip_buffer_removal
+  global_route -end_incremental -congestion_report_file $out/7_4_congestion.rpt
+  set repaired {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $states $name] && [dict get $states $name] ne [cell_pins $inst] && $inst ni $resized} {
+      lappend repaired $inst
+    }
+  }
+  add_to_report puts "[llength $repaired] cells resized by repair_timing: [join [lmap inst $repaired {$inst getName}] {, }]"
+  lappend resized {*}$repaired
+  report_slack "repaired, before the reroute"
+}
 
 # Leakage by slower threshold voltage
 # Most cells have far more setup slack than their threshold voltage needs, and release 1.0 leaked 1.46 mW of its

@@ -38,6 +38,19 @@ proc next_size {master} {
   return [lindex $best 0]
 }
 
+# Next faster threshold voltage of the same cell (RVT to LVT, LVT to SLVT), or nothing. Flops and clock gates keep
+# theirs.
+proc next_faster_vt {master} {
+  global synth_dont_use
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} { return "" }
+  set faster ${stem}[expr {$vt eq "R" ? "L" : "SL"}]
+  foreach pattern $synth_dont_use {
+    if {[string match $pattern $faster]} { return "" }
+  }
+  if {[[ord::get_db] findMaster $faster] eq "NULL"} { return "" }
+  return $faster
+}
+
 # A larger size is taken only where it fits in its own row, with the flow's free site beside it, without moving
 # a neighbour. Sized up against a neighbour, cells of the ECO's refresh queue left four M4 markers that rerouting
 # did not clear. Cells in each row, by the bottom of their box:
@@ -69,9 +82,10 @@ proc fits {inst master} {
 # setup slack at the slow corner reaches target_ps. A larger cell loads its own driver more, so a size stays only
 # where it makes the path faster. Returns the cells sized.
 # A faster cell shortens the hold paths through it too, so a size also has to keep the worst hold slack.
+# With step next_faster_vt the cells take a faster threshold voltage instead, which keeps footprint and wires.
 set sizing_hold_floor_ps 2.0
 
-proc size_worst_paths {target_ps rounds max_steps} {
+proc size_worst_paths {target_ps rounds max_steps {step next_size}} {
   global report_corner row_cells sizing_hold_floor_ps
   set db [ord::get_db]
   index_rows
@@ -103,8 +117,8 @@ proc size_worst_paths {target_ps rounds max_steps} {
     foreach inst $cells {
       if {[dict exists $steps $inst] && [dict get $steps $inst] >= $max_steps} continue
       set master [$inst getMaster]
-      set larger [next_size [$master getName]]
-      if {$larger eq "" || ![fits $inst [$db findMaster $larger]]} continue
+      set larger [$step [$master getName]]
+      if {$larger eq "" || ($step eq "next_size" && ![fits $inst [$db findMaster $larger]])} continue
       set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
       $inst swapMaster [$db findMaster $larger]
       set slack [slack_at max $end_pin]
