@@ -3,6 +3,7 @@ source flow/load.tcl
 source flow/reroute.tcl
 source flow/sizing.tcl
 read_db $out/7_3_repair.odb
+set_flow_parasitics
 foreach corner $corners { read_spef -corner $corner $out/7_3_repair.spef }
 set ::clock_tree_built 1
 read_flow_constraints
