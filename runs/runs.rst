@@ -544,6 +544,42 @@ route-12 have the same floorplan.
      - 64,514
      - 66,975 at global route
      - 15,973 (58%) at global route
+   * - route-19
+     - 49c64ef; route-18's routed database through the repair stage of c421dc0 (every net routed again along its
+       guides) and the sizing and finishing stages of 004f41f, six threads, by hand (runs/route-19.rst)
+     - finishing stage, project clock checks (port register skew fails: 2 registers at +30.5 ps), sign-off's
+       placement, routing, timing, power and goal checks (setup fails by 0.8 ps, power goal missed)
+     - -0.8
+     - -0.001
+     - +0.5
+     - 0
+     - 0 after the repair stage's reroute (6 iterations), 0 after the sizing stage's
+     - 64,514
+     - 66,994
+     - 15,976 (58%)
+   * - route-19b
+     - route-19's repaired database through the sizing stage of 5d43a80 and the finishing stage, by hand
+       (runs/route-19.rst)
+     - finishing stage (flow's extraction only)
+     - -7.4
+     - -0.013
+     - +0.5
+     - 0
+     - 0
+     - 64,514
+     -
+     -
+   * - eco-10
+     - ECO stages of c421dc0 on route-19's final database, by hand (runs/route-19.rst)
+     - ECO finishing stage (flow's extraction only)
+     - -8.4
+     - -0.244
+     - -0.1
+     - 0
+     - 0
+     -
+     - 24 cells and 4 delay cells added, 0 moved
+     -
 
 Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,
 without taps and fill. The design area counts standard cells and macros.

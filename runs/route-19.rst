@@ -1,0 +1,88 @@
+route-19: the repair stage routes the whole block again
+=======================================================
+
+Route-15 to route-18 stopped in the repair stage, whose reroute of the changed nets kept a few markers through 40
+iterations and then grew to 50 to 222 (runs/route-15.rst). Route-18's last report showed where they stood::
+
+   violation type: Metal Spacing
+        srcs: net:_003318_ net:_038029_
+        bbox = (145.2110, 92.5200) - (145.2190, 92.5380) on Layer M2
+   violation type: Lef58EolKeepOut
+        srcs: net:clknet_4_7__leaf_u_pending_window.g_entry\[14\].entry_clk net:net4146
+
+These markers sit between a rerouted net and wires that the stage had kept. The stage kept the wire of every net
+that did not change and took that net's guides away, because the detailed router lays a new wire along every guide
+it is given. Without guides, those wires are fixed for the router, so it can only move the rerouted nets around
+them. A probe on route-18's routed database found guides on all 67,698 routed nets, saved by the route stage's
+``-save_guide_updates``. The runs that then moved cells beside the markers also stopped on DRT-1231 (a pin without
+access) in the next round.
+
+The fix (c421dc0) takes every signal wire out after the incremental global route and routes the whole block again
+in one detailed route. The changed nets get new global routes, and every other net keeps the guides of its own
+route-stage wire. Route-19 ran the new repair stage, then the sizing and finishing stages, on route-18's routed
+database, by hand on six threads::
+
+   nets of changed cells routed globally: 737
+   nets routed again along their guides: 67717, nets without guides: 0
+   [INFO DRT-0199]   Number of violations = 25028.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+The router was clean after six iterations, in 26 minutes. The timing did not come through the reroute as well. The
+repair reached +4.2 ps in its own estimate, and the extraction after the reroute read -27.4 ps. The worst paths
+are the reply hash's endpoint compare (``u_hash_reply.tuple_q``), where a BUFx24 drives 55 loads with 56 ps of wire
+delay, and every cell of the path was already SLVT. Sizing in place in the last stage took it back to +0.1 ps, the
+small reroute of that stage cost 0.9 ps, and sign-off's slack check failed by 0.8 ps on one endpoint. Two scan chain
+ends stood 30.4 and 30.5 ps behind the mean clock arrival at SS, over the 30 ps window of the port register check.
+
+Route-19b repeated the last two stages with the sizing stage of 5d43a80, which steps worst-path cells to a faster
+threshold voltage, hands what is left to repair_timing (sizing and pin swaps) inside an incremental global route,
+and sizes up the leaf buffer of a port register more than 25 ps behind the mean. The estimate reached +7.1 ps before
+the reroute. The two pin swaps left the re-read extraction stale on their nets, so the leakage step's first round
+saw -4.2 ps and went back whole, and the final extraction read -7.4 ps after 525 nets were routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-18
+     - route-19
+     - route-19b
+   * - repair stage: markers after the reroute
+     - 50, stopped
+     - 0 after 6 iterations
+     - (route-19's)
+   * - setup after the repair stage, extracted (ps)
+     -
+     - -27.4
+     - -27.4
+   * - setup / hold at the end, the flow's extraction (ps)
+     -
+     - -0.8 / +0.5
+     - -7.4 / +0.5
+   * - sign-off setup / hold (ns)
+     -
+     - -0.000802 / +0.000493
+     - not run
+   * - worst clock-tree pin at SS, port register skew at SS (ps)
+     -
+     - 58.7, +30.5 (2 over 30)
+     -
+   * - cell area (um2), placed cells, standard-cell power (mW)
+     -
+     - 9,758.1, 66,994, 31.708
+     -
+
+Sign-off's power check on route-19 gives 118.3 mW, of which 86.6 mW is the memories' (an estimate on the SRAMs'
+typical-only views), so 31.7 mW for the standard cells against the goal of 31.5. Its per-cell figures put 9.1 mW in
+the 8,031 scan flops, 7.3 mW in the hash trees' 11,054 XNOR cells, 4.9 mW in the 5,100 buffers that timing-driven
+placement put in (on release 1.0's placement, which these runs share, it removed 7,510 of synthesis's buffers and
+inserted 5,100 of its own), 4.2 mW in the clock tree and
+0.16 mW in 1,131 hold cells. Leakage is about 0.1 mW at TT, so the leakage step saves little there.
+
+The ECO revision on route-19's final database (eco-10, the ECO stages by hand on six threads) added 24 cells and 4
+delay cells and moved none, and its reroute of 1,036 nets was clean in one round. Its timing stage stopped at -4.4 ps
+on the touched paths, and the finishing stage's extraction read -8.4 ps at the bank 0 refresh queue keys and -0.1 ps
+of hold, the paths that release 1.0's ECO also found tightest.
+
+Not run on route-19: DRC, LVS, antennas, IR drop and the function checks, which the layout change does not reach.
