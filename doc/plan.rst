@@ -156,6 +156,11 @@ voltage (SLVT to LVT, LVT to RVT) wherever every output keeps 60 ps of setup sla
 and the wires and cuts leakage and internal power. The 60 ps leave room for the gates that the ECO adds to a base
 path and for its reroute. Flops, clock gates and the clock tree stay LVT.
 
+After the repair on extracted parasitics, the whole block is routed again along its guides. A reroute of the
+changed nets alone left the router wires of unchanged nets that it could not move, and it never finished
+(runs/route-19.rst). The repaired paths come out of that reroute up to 30 ps slower than the repair judged them,
+so the last sizing stage takes setup back on the worst paths before the leakage step.
+
 Floorplan
 ---------
 

@@ -80,12 +80,13 @@ lassign [split_slow_nets $slew_limit_ps $repair_slew_margin_pct] slow_nets split
 add_to_report puts "slew: [dict size $slow_nets] nets over [expr {100 - $repair_slew_margin_pct}]% of $slew_limit_ps ps,\
   [llength $twins] split"
 
-# Margins (ps). The reroute of the repaired nets and the sizes restored in the pin strips took 11.7 ps in route-5. A
-# hold margin of 5 ps put hold buffers into the way channels, where the router left violations beside them, and
+# Margins (ps). The reroute of the whole block below took 31.6 ps from the reply hash's endpoint compare in route-19
+# and 31.9 ps in route-21, where the resizer's buffering also runs whenever sizing leaves the worst path under the
+# setup margin. A hold margin of 5 ps put hold buffers into the way channels, where the router left violations beside them, and
 # one of 2 ps put one at p4_datum_q[1]/SI (+2.1 ps before repair) among the window logic, where route-8's router
 # left 55 markers through every round. The flow's extraction gave the same hold as sign-off's in route-7 (+4.6 ps),
 # so the margin only covers rounding.
-set routed_setup_margin_ps 15
+set routed_setup_margin_ps 25
 set routed_hold_margin_ps 0.5
 set repair_room_um 3
 
@@ -95,8 +96,9 @@ repair_timing -setup -setup_margin $routed_setup_margin_ps -repair_tns $repair_t
   -skip_last_gasp
 repair_timing -setup -setup_margin $routed_setup_margin_ps -repair_tns $repair_tns_pct -sequence sizeup,swap \
   -skip_crit_vt_swap -skip_gate_cloning -skip_buffer_removal
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -repair_tns $repair_tns_pct -skip_gate_cloning -skip_buffer_removal
+if {[sta::worst_slack_cmd max] * 1e12 < $routed_setup_margin_ps} {
+  repair_timing -setup -setup_margin $routed_setup_margin_ps -repair_tns $repair_tns_pct -skip_gate_cloning \
+    -skip_buffer_removal
 }
 
 # Hold by slower threshold voltage first

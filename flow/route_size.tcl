@@ -116,8 +116,8 @@ report_slack "sized in place"
 
 # In route-19 sizing in place stopped at +0.1 ps on that compare, whose cells were all SLVT already and had no room
 # for a larger size. What is left under the target goes to the resizer, inside an incremental global route as in
-# the repair stage, with sizing and pin swaps only. Its cells may move in legalization below, and their nets are
-# routed again with the others.
+# the repair stage, with sizing only. Its cells may move in legalization below, and their nets are routed again
+# with the others. Pin swaps (route-19b) left the extraction that the leakage step reads again stale on their nets.
 proc cell_pins {inst} {
   set pins [list [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
@@ -130,7 +130,7 @@ if {[sta::worst_slack_cmd max] * 1e12 < $size_target_ps} {
   set states {}
   foreach inst [$block getInsts] { dict set states [$inst getName] [cell_pins $inst] }
   global_route -start_incremental
-  repair_timing -setup -setup_margin $size_target_ps -repair_tns $repair_tns_pct -sequence sizeup,swap \
+  repair_timing -setup -setup_margin $size_target_ps -repair_tns $repair_tns_pct -sequence sizeup \
     -skip_gate_cloning -skip_buffer_removal
   global_route -end_incremental -congestion_report_file $out/7_4_congestion.rpt
   set repaired {}
