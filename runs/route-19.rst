@@ -86,3 +86,77 @@ on the touched paths, and the finishing stage's extraction read -8.4 ps at the b
 of hold, the paths that release 1.0's ECO also found tightest.
 
 Not run on route-19: DRC, LVS, antennas, IR drop and the function checks, which the layout change does not reach.
+
+Route-20: the same flow from a clean checkout
+---------------------------------------------
+
+Route-20 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at 5d43a80 on eight threads. Its tree stage
+database was byte-identical to route-18's, and its repair stage gave route-19's figures exactly (-27.4 ps and -62.2
+ps of TNS after the reroute, 19 cells added, 358 threshold-voltage swaps), so the whole-block reroute repeats from
+six threads to eight. It was stopped in its sizing stage, because route-19b had already shown where that stage ends.
+Stage times: global placement 620 s, tree 452 s, global route 513 s, detailed route 2,622 s, repair 2,956 s.
+
+Route-21 and route-21b: a larger aim for the repair
+---------------------------------------------------
+
+The repair stage stopped at +4.2 ps in route-19 against its 15 ps aim. Its last resizer call, the one that may
+buffer, ran only when the worst slack was negative. Route-21 raises the aim to 25 ps and runs that call whenever
+the worst path is under the aim. It starts from route-18's routed database again, with the sizing stage resizing
+without pin swaps. Route-21b is route-21 with one more change: every rerouted net whose last guides (the detailed
+router's, saved with its wire) still reach all its pins takes those guides back after the global route, so that it
+is routed close to the wire that the extraction had read. 1,372 nets took them back in the repair stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-19
+     - route-21
+     - route-21b
+   * - repair stage: resizer's estimate before the reroute (ps)
+     - +4.2
+     - +25.0
+     - +25.0
+   * - after the whole-block reroute, extracted (ps)
+     - -27.4
+     - -6.9
+     - -22.9
+   * - hold at FF after the reroute (ps)
+     - -0.4
+     - -3.8
+     -
+
+The 25 ps aim left the reply hash's compare 31.9 ps short of the estimate again, about what route-19 lost, so the
+loss belongs to these paths and not to the aim. Keeping the last guides made it worse, not better, so route-21b's
+change was not taken. The worst endpoint moved between ``tuple_q[69]`` and ``tuple_q[129]`` of the reply hash in
+these runs, whose paths share a BUFx24 driving 55 loads through 56 ps of wire. So the reroute of that net decides
+the margin, and a fix at its cause would split it before routing.
+
+Route-21's sizing stage stopped once on DRT-1231 (a D pin of a pending-window entry flop, on a net it had not
+touched) and routed clean in its second run with that net routed again. Then::
+
+   port register p4_key_reply_q[44]$_DFF_P_/CLK +31.1 ps at ss behind the mean: clkbuf_leaf_69_core_clk_regs sized up to BUFx10_ASAP7_75t_L
+   sized in place: setup -0.8 ps at ss, hold -3.8 ps
+   1 cells resized by repair_timing: place1589
+   repaired, before the reroute: setup 8.5 ps at ss, hold -3.8 ps
+   threshold voltage stepped for hold: setup 9.0 ps at ss, hold -0.6 ps
+   nets rerouted 540, 33 of them with a pin on a new cell
+   route round 1: 0 markers
+
+Sign-off's checks on route-21's final layout (timing, clocks, power, goals)::
+
+   pass setup/func/SS: 0.000871 ns (at least 0), p0_request_q[98]$_DFF_P_/QN to u_hash_reply.tuple_q[129]$_DFF_P_/D
+   fail hold/func/FF: -0.000126 ns (at least 0), u_maint.g_bank[0].u_sequencer.g_hold[1].held_word[13]$_DFF_P_/QN to u_pin_table.g_way[1].g_bank[0].u_sram.u_macro/wd_in[13]
+   fail standard_cell_power_mw: 31.698 (at most 31.5)
+   PASS  clocks       16 of 16 items passed
+
+The project's clock checks pass: worst tree pin 58.9 ps at SS, port registers within +26.3 ps of the mean (the two
+leaf buffers sized up took the chain ends from 31 to 26 ps). So setup is met by 0.9 ps and hold misses by 0.13 ps
+at one memory write-data pin. That pin has 41.7 ps of setup, under the 60 ps that the flow asks before it puts a
+delay cell at a memory input, and its path is the launching flop's own wire, so no threshold-voltage step of a
+gate can help. The next change is a hold step for such pins, for example the launching flop at a slower threshold
+voltage where its other paths keep the room. A trial of a delay-cell step in the sizing stage was stopped (the
+pin would have been left without room anyway), and nothing of it was kept.
+
+Route-22 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at 47e3d71 on eight threads, started at
+00:24 UTC on 2026-12-27. It runs route-21's flow from the start, so it is expected to end at route-21's hold miss.

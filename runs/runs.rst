@@ -580,6 +580,44 @@ route-12 have the same floorplan.
      -
      - 24 cells and 4 delay cells added, 0 moved
      -
+   * - route-20
+     - 49c64ef; ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at 5d43a80, eight threads
+       (runs/route-19.rst)
+     - stopped in the sizing stage; tree stage database byte-identical to route-18's, repair stage equal to
+       route-19's (figures are the repair stage's extraction)
+     - -27.4
+     - -0.062
+     - -0.4
+     - 0
+     - 0 after the repair stage's reroute
+     - 64,514
+     -
+     - 15,976 (58%)
+   * - route-21
+     - 49c64ef; route-18's routed database through the repair stage with a 25 ps aim and buffering (47e3d71), the
+       sizing stage of 47e3d71 (run twice, the first stopped on a pin without access) and the finishing stage, six
+       threads, by hand (runs/route-19.rst)
+     - finishing stage, project clock checks (all pass), sign-off's timing, clock, power and goal checks
+     - +0.9
+     - 0
+     - -0.1
+     - 0
+     - 0 after the repair stage's reroute, 0 after the sizing stage's
+     - 64,514
+     -
+     -
+   * - route-21b
+     - route-21 with every rerouted net taking its last guides back where they reach its pins, by hand
+       (runs/route-19.rst); not taken
+     - repair stage (figures are the extraction after its reroute)
+     - -22.9
+     - -0.107
+     -
+     - 0
+     - 0 after the repair stage's reroute
+     - 64,514
+     -
+     -
 
 Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,
 without taps and fill. The design area counts standard cells and macros.

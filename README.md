@@ -29,21 +29,23 @@ route-12's layout and figures (runs/breakdown-1.rst).
 
 Release 1.1, which takes area and power out of the same design, is in progress and is not signed off. Its goals
 stand in signoff/adamite_fld.toml (cell area at most 10,100 um2, standard-cell power at most 31.5 mW, at most 69,500
-placed cells) and are open in signoff/pending. The flow on main differs from release 1.0's in three stages. The tree
-stage estimates the tree again before its repair, sizes every tree buffer down to its loads, clocks a memory whose
-inputs need hold earlier within the setup of its inputs, orders the scan chains inside by clock leaf, and sizes the
-`scan_en` tree down to 160 ps of slew (runs/cts-3.rst). The global-route stage buffers only nets over 100 um instead
-of 50 um, and also buffers the nets within 20% of the slew limit. The last sizing stage steps combinational cells
-with 60 ps of setup to spare to a slower threshold voltage. On release 1.0's placement and without the slew margin
-(route-15), this flow has 9,751 um2 of cells and 66,956 cells at global route, against 10,731 um2 and 72,195 cells for
-release 1.0 at the same stage, with setup -9.1 ps and no overflow (runs/route-15.rst). The margin adds 52 repeaters
-(route-18, 66,975 cells). Route-16, a
-`make signoff` from a clean checkout at bb9847a, repeated that run up to the repair stage, where both were stopped. The
-long nets that the 100 um limit leaves unbuffered break the slew limit once extracted (95 pins, up to 354 ps), and
-the repair's 40 buffers in the crowded request band left the reroute with 222 markers. With the slew margin
-(route-18) extraction found 31 such pins and the reroute's first round left 50 markers. Every reroute of the new tree
-stage keeps a few markers that release 1.0's cleared, route-14's with the 50 um limit too, and their cause is open
-(runs/route-15.rst). So no run of release 1.1 has reached sign-off, and no figure of it is signed off.
+placed cells). The flow on main differs from release 1.0's in four stages. The tree stage estimates the tree again
+before its repair, sizes every tree buffer down to its loads, clocks a memory whose inputs need hold earlier within
+the setup of its inputs, orders the scan chains inside by clock leaf, and sizes the `scan_en` tree down to 160 ps of
+slew (runs/cts-3.rst). The global-route stage buffers only nets over 100 um instead of 50 um, and also buffers the
+nets within 20% of the slew limit (runs/route-15.rst). The repair stage aims at 25 ps of setup and then routes the
+whole block again along its guides, because a reroute of the changed nets alone never finished (route-15 to
+route-18). The last sizing stage takes setup back on the worst paths, sizes up the clock leaf of a port register
+that arrives late, and steps combinational cells with 60 ps of setup to spare to a slower threshold voltage.
+
+Route-19 to route-21 took route-18's routed database through that repair stage and the stages after it
+(runs/route-19.rst). Every whole-block reroute was clean by its fourth to eighth iteration, and a clean `make signoff` (route-20) repeated
+route-19 to the figure through the repair stage. Route-21, with the present flow, ends with setup +0.871 ps at SS and
+hold -0.126 ps at FF in sign-off's timing check, the hold miss at one memory write-data pin whose 41.7 ps of setup
+leave no room for the flow's delay cell. Its project clock checks pass (worst tree pin 58.9 ps at SS, port registers
+within 26.3 ps of the mean). Route-19 has 9,758.1 um2 of cells and 66,994 placed cells, both within their goals, and
+route-21 has 31.7 mW in the standard cells against 31.5 (an estimate). The power goal stays open in
+signoff/pending. No run of release 1.1 has passed sign-off, so release 1.0 remains the signed-off release.
 
 | item | state |
 |---|---|
