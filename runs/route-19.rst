@@ -159,4 +159,6 @@ voltage where its other paths keep the room. A trial of a delay-cell step in the
 pin would have been left without room anyway), and nothing of it was kept.
 
 Route-22 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at 47e3d71 on eight threads, started at
-00:24 UTC on 2026-12-27. It runs route-21's flow from the start, so it is expected to end at route-21's hold miss.
+00:24 UTC on 2026-12-27. It runs route-21's flow from the start. Its repair stage gave route-21's figures exactly (-6.9 ps and -12.9 ps of
+TNS after the reroute, 22 cells added, 603 threshold-voltage swaps, 2,000 s), so it is expected to end at
+route-21's hold miss. It had reached the sizing stage when this record was written.
