@@ -156,6 +156,16 @@ voltage (SLVT to LVT, LVT to RVT) wherever every output keeps 60 ps of setup sla
 and the wires and cuts leakage and internal power. The 60 ps leave room for the gates that the ECO adds to a base
 path and for its reroute. Flops, clock gates and the clock tree stay LVT.
 
+The hash trees are mostly two-input XOR and XNOR cells, which synthesis maps to the drive-2 cells because the flow
+bars every ``*xp*`` cell as the platform does. On route-21's final database sign-off's power put 4.4 mW of the
+standard cells' 31.7 mW at TT in 13,176 such cells, as internal power. XNOR2xp5 and XOR2xp5 have the same pins and
+input capacitance, about 40% of the internal energy per transition on the kit's TT tables, and for the XNOR the same
+delay up to about 3 fF of load; 10,871 of those cells drive one pin. So before its repair the repair stage gives the
+smaller cell to every such cell with 100 ps of setup slack at SS whose input drivers keep 80 ps, and takes it back
+where the output then falls under 80 ps or its net over 256 ps of slew. On route-18's routed database that kept 4,783
+cells smaller (8,739 tried, 3,956 returned, 2,152 left for their drivers). Their nets are routed again with the rest
+of the block.
+
 After the repair on extracted parasitics, the whole block is routed again along its guides. A reroute of the
 changed nets alone left the router wires of unchanged nets that it could not move, and it never finished
 (runs/route-19.rst). The repaired paths come out of that reroute up to 30 ps slower than the repair judged them,

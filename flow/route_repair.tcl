@@ -60,6 +60,26 @@ foreach inst [$block getInsts] {
   dict set original_master [$inst getName] [[$inst getMaster] getName]
 }
 
+# Internal power of the hash trees
+# On route-21's final database sign-off's power put 4.4 mW of the standard cells' 31.7 mW at TT (internal power)
+# in 13,176 two-input XOR and XNOR cells of drive 2, which synthesis takes because the flow bars every *xp* cell
+# as the platform does. XNOR2xp5 and XOR2xp5 have the same pins and input capacitance, and on the kit's TT tables
+# about 40% of the internal energy per transition; the XNOR has the same delay up to about 3 fF of load, and 10,871
+# of those cells drive one pin. 12,335 of them had 60 ps or more of setup slack at SS there. Every one with
+# shrink_room_ps takes the smaller cell here (flow/sizing.tcl), before the repair and the reroute of the whole
+# block, and the ones that fall under shrink_keep_ps go back. The room stays above the 60 ps that the sizing
+# stage's leakage step keeps, which covers the ECO's gates on a base path.
+set shrink_pairs {XNOR2x2 XNOR2xp5 XOR2x2 XOR2xp5}
+set shrink_room_ps 100
+set shrink_keep_ps 80
+set shrink_slew_guard_ps 256
+set shrunk {}
+foreach name [shrink_idle_cells $shrink_pairs $shrink_room_ps $shrink_keep_ps $shrink_slew_guard_ps \
+    $out/7_2_route.spef] {
+  dict set shrunk $name 1
+}
+report_repair "hash tree cells shrunk"
+
 # Slew, setup and hold
 # The incremental global route is opened first. Without it the resizer takes the routed database as its own
 # parasitics source and tears up the nets of every cell it swaps. Inside it, a resized cell keeps its extracted
@@ -143,6 +163,10 @@ set room [expr {round($repair_room_um * [$block getDefUnits])}]
 set grown {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[dict exists $shrunk $name] && [dict get $original_master $name] ne [[$inst getMaster] getName]
+      && [[$inst getMaster] getWidth] <= [[[ord::get_db] findMaster [dict get $original_master $name]] getWidth]} {
+    continue
+  }
   if {![dict exists $original_state $name]
       || [lindex [dict get $original_state $name] 0] ne [lindex [cell_state $inst] 0]} {
     set box [$inst getBBox]

@@ -165,10 +165,12 @@ report_slack "threshold voltage stepped for leakage"
 # Hold by slower threshold voltage
 # The reroute at the end of the repair stage took route-8's scan input p5_key_reply_q[49]/SI from +0.5 to -0.2 ps
 # at FF. A threshold-voltage step keeps the footprint and the wires, so it needs no reroute and the extracted
-# figure stands.
-set size_hold_margin_ps 1.0
+# figure stands. Where a path's gates are at RVT already, its launching flop steps (flow/sizing.tcl): route-21
+# ended at -0.1 ps at a memory write-data pin whose path had no gate left to step. The margin of 2 ps covers the
+# reroute below, which moved that figure by 0.5 ps in route-21.
+set size_hold_margin_ps 2.0
 set size_hold_setup_room_ps 10
-lassign [slow_hold_paths $size_hold_margin_ps $size_hold_setup_room_ps] hold_ends hold_swaps
+lassign [slow_hold_paths $size_hold_margin_ps $size_hold_setup_room_ps 1] hold_ends hold_swaps
 add_to_report puts "hold: [llength $hold_ends] endpoints under $size_hold_margin_ps ps at ff,\
   [llength $hold_swaps] threshold-voltage steps: [join $hold_swaps {, }]"
 report_slack "threshold voltage stepped for hold"

@@ -148,13 +148,39 @@ proc size_worst_paths {target_ps rounds max_steps {step next_size}} {
 # and its wires, so nothing is rerouted. Each step takes one cell of the worst hold path to an endpoint under
 # margin_ps at FF, where the worst setup path through that cell keeps setup_room_ps at SS. Returns the endpoints
 # found and the cells swapped.
+# With step_flops set, a path whose gates are all at RVT already (or has none) steps its launching flop instead,
+# where every path through the flop's data pins and outputs keeps setup_room_ps at SS once it has stepped; the
+# step is taken back otherwise. In route-21 a memory write-data pin stayed at -0.1 ps at FF behind an LVT flop,
+# a delay cell and four RVT gates, with 426 ps of setup through that flop and 44 ps at the pin, too little for a
+# second delay cell there; the flop at RVT took it to +8.0 ps on route-21's final database.
+proc step_launch_flop {inst setup_room_ps} {
+  global report_corner
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> stem vt]} { return 0 }
+  set slower [[ord::get_db] findMaster ${stem}[expr {$vt eq "SL" ? "L" : "R"}]]
+  if {$slower eq "NULL"} { return 0 }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  }
+  set master [$inst getMaster]
+  $inst swapMaster $slower
+  foreach pin $pins {
+    if {[worst_through max $pin $report_corner] < $setup_room_ps} {
+      $inst swapMaster $master
+      return 0
+    }
+  }
+  return 1
+}
+
 proc worst_through {min_max pin corner} {
   set ends [find_timing_paths -through $pin -path_delay $min_max -group_path_count 1 -scenes $corner]
   if {![llength $ends]} { return 1e9 }
   return [expr {[[lindex $ends 0] slack] * 1e12}]
 }
 
-proc slow_hold_paths {margin_ps setup_room_ps} {
+proc slow_hold_paths {margin_ps setup_room_ps {step_flops 0}} {
   global report_corner
   set hold_ends {}
   foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -scenes ff] {
@@ -174,7 +200,14 @@ proc slow_hold_paths {margin_ps setup_room_ps} {
         set cell_iterm [sta::sta_to_db_pin $pin]
         if {$cell_iterm eq "NULL"} break
         set inst [$cell_iterm getInst]
-        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} break
+        if {[[$inst getMaster] isBlock]} break
+        if {[[$inst getMaster] isSequential]} {
+          if {$step_flops && [$cell_iterm isOutputSignal] && [step_launch_flop $inst $setup_room_ps]} {
+            lappend swaps [$inst getName]
+            set swapped 1
+          }
+          break
+        }
         if {![$cell_iterm isOutputSignal]} continue
         if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> stem vt]} continue
         set slower [[ord::get_db] findMaster ${stem}[expr {$vt eq "SL" ? "L" : "R"}]]
@@ -299,6 +332,84 @@ proc vt_worst_slew {pins} {
 proc reannotate {spef} {
   global corners
   foreach corner $corners { read_spef -corner $corner $spef }
+}
+
+# Internal power recovered by smaller drives
+# pairs maps a cell (without its threshold-voltage suffix) to a smaller one with the same function and pins. A cell
+# of the pair whose every output has room_ps of setup slack at SS, and whose input nets' drivers have keep_ps on
+# every output, takes the smaller cell at the same threshold voltage. The drivers are asked too because the smaller
+# cells' input capacitance differs by up to 0.07 fF, which moves every other path through the same driver: on
+# route-18's routed database the shrink without that condition lowered the worst slack by a fraction of a ps, and
+# the whole step was taken back. After the change, a cell whose output fell under keep_ps, or whose nets went over
+# guard_ps of slew, takes its old cell back (a long wire behind one such cell took a path from +40 to -113 ps), and
+# if the worst slack still fell, every cell does. Returns the names of the cells that kept the smaller cell. The
+# smaller cell is narrower and keeps its origin, so it stays legal where it is; its pins move, so its nets need new
+# wires.
+proc shrink_idle_cells {pairs room_ps keep_ps guard_ps spef} {
+  set db [ord::get_db]
+  set candidates {}
+  set barred {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(.*)(_ASAP7_75t_(?:SL|L|R))$} [[$inst getMaster] getName] -> stem suffix]} continue
+    if {![dict exists $pairs $stem] || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack < $room_ps} { dict set barred $inst 1 }
+    dict lappend candidates $inst $pin
+  }
+  foreach inst [dict keys $barred] { dict unset candidates $inst }
+  set driven_by_tight 0
+  foreach inst [dict keys $candidates] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      set slack [get_property $driver_pin slack_max]
+      if {$slack ne "INF" && $slack < $keep_ps} {
+        dict unset candidates $inst
+        incr driven_by_tight
+        break
+      }
+    }
+  }
+  set worst_before [sta::worst_slack_cmd max]
+  set shrunk {}
+  dict for {inst pins} $candidates {
+    regexp {^(.*)(_ASAP7_75t_(?:SL|L|R))$} [[$inst getMaster] getName] -> stem suffix
+    set smaller [$db findMaster [dict get $pairs $stem]$suffix]
+    if {$smaller eq "NULL"} continue
+    dict set shrunk $inst [$inst getMaster]
+    $inst swapMaster $smaller
+  }
+  reannotate $spef
+  set returned 0
+  while {[dict size $shrunk]} {
+    set back {}
+    dict for {inst master} $shrunk {
+      set pins [dict get $candidates $inst]
+      if {[vt_worst_output $pins] < $keep_ps || [vt_worst_slew $pins] > $guard_ps} { lappend back $inst }
+    }
+    if {![llength $back]} break
+    foreach inst $back {
+      $inst swapMaster [dict get $shrunk $inst]
+      dict unset shrunk $inst
+    }
+    reannotate $spef
+    incr returned [llength $back]
+  }
+  if {[sta::worst_slack_cmd max] < $worst_before - 1e-13} {
+    dict for {inst master} $shrunk { $inst swapMaster $master }
+    incr returned [dict size $shrunk]
+    set shrunk {}
+    reannotate $spef
+  }
+  add_to_report puts [format "power: %d cells with %d ps of setup slack took the smaller cell, %d of them returned,\
+    %d left for a driver under %d ps, setup %.1f ps" [expr {[dict size $shrunk] + $returned}] $room_ps $returned \
+    $driven_by_tight $keep_ps [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  return [lmap inst [dict keys $shrunk] { $inst getName }]
 }
 
 proc slow_idle_cells {room_ps steps_ps guard_ps spef} {

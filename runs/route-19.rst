@@ -153,12 +153,18 @@ Sign-off's checks on route-21's final layout (timing, clocks, power, goals)::
 The project's clock checks pass: worst tree pin 58.9 ps at SS, port registers within +26.3 ps of the mean (the two
 leaf buffers sized up took the chain ends from 31 to 26 ps). So setup is met by 0.9 ps and hold misses by 0.13 ps
 at one memory write-data pin. That pin has 41.7 ps of setup, under the 60 ps that the flow asks before it puts a
-delay cell at a memory input, and its path is the launching flop's own wire, so no threshold-voltage step of a
-gate can help. The next change is a hold step for such pins, for example the launching flop at a slower threshold
+delay cell at a memory input. A later probe of route-21's final database corrects the rest of this paragraph as
+first written: the hold path is not the flop's own wire but runs from an LVT flop
+(``u_maint.g_bank[0].u_sequencer.g_hold[1].held_word[13]``) through a delay cell and four gates, all at RVT
+already, so no gate on it has a slower threshold voltage left; the pin reads 44.4 ps of setup on that extraction,
+and the path through the flop 426.6 ps. The next change is a hold step for such pins, for example the launching flop at a slower threshold
 voltage where its other paths keep the room. A trial of a delay-cell step in the sizing stage was stopped (the
 pin would have been left without room anyway), and nothing of it was kept.
 
 Route-22 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at 47e3d71 on eight threads, started at
 00:24 UTC on 2026-12-27. It runs route-21's flow from the start. Its repair stage gave route-21's figures exactly (-6.9 ps and -12.9 ps of
-TNS after the reroute, 22 cells added, 603 threshold-voltage swaps, 2,000 s), so it is expected to end at
-route-21's hold miss. It had reached the sizing stage when this record was written.
+TNS after the reroute, 22 cells added, 603 threshold-voltage swaps, 2,000 s), so it was expected to end at
+route-21's hold miss. Its sizing stage stopped once on a pin without access, at route-21's pin
+(``u_pending_window.g_entry[9].key1[24]$_DFF_P_/D``, net ``p5_datum_q[24]``), and the session ended during the
+second run, which stopped every process; route-22 has no result past the repair stage. It shows again that the
+flow repeats from a clean checkout on eight threads through the repair stage and the first sizing run.

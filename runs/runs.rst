@@ -619,5 +619,18 @@ route-12 have the same floorplan.
      -
      -
 
+   * - route-22
+     - 47e3d71, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, eight threads (runs/route-19.rst)
+     - stopped in the sizing stage's second run by the end of the session; repair stage equal to route-21's (figures
+       are the repair stage's extraction)
+     - -6.9
+     - -0.013
+     - -3.8
+     - 0
+     - 0 after the repair stage's reroute
+     - 64,514
+     -
+     -
+
 Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,
 without taps and fill. The design area counts standard cells and macros.
