@@ -116,8 +116,9 @@ set eco_hold_setup_room_ps 60
 set hold_cell BUFx2_ASAP7_75t_R
 
 # Threshold-voltage steps come first, as in the base's sizing stage, since they keep the footprint and the wires
-# (flow/sizing.tcl). A cell is slowed only where its worst setup path keeps 10 ps beyond the setup target.
-lassign [slow_hold_paths $eco_hold_margin_ps [expr {$eco_setup_target_ps + 10}]] vt_hold_ends vt_hold_swaps
+# (flow/sizing.tcl). A cell is slowed only where its worst setup path keeps 10 ps beyond the setup target. Where a
+# path has no gate left to slow, its launching flop steps instead, as in the sizing stage.
+lassign [slow_hold_paths $eco_hold_margin_ps [expr {$eco_setup_target_ps + 10}] 1] vt_hold_ends vt_hold_swaps
 add_to_report puts "hold: [llength $vt_hold_ends] endpoints under $eco_hold_margin_ps ps at ff,\
   [llength $vt_hold_swaps] threshold-voltage steps: [join $vt_hold_swaps {, }]"
 set hold_buffers {}
