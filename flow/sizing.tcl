@@ -148,11 +148,14 @@ proc size_worst_paths {target_ps rounds max_steps {step next_size}} {
 # and its wires, so nothing is rerouted. Each step takes one cell of the worst hold path to an endpoint under
 # margin_ps at FF, where the worst setup path through that cell keeps setup_room_ps at SS. Returns the endpoints
 # found and the cells swapped.
-# With step_flops set, a path whose gates are all at RVT already (or has none) steps its launching flop instead,
-# where every path through the flop's data pins and outputs keeps setup_room_ps at SS once it has stepped; the
-# step is taken back otherwise. In route-21 a memory write-data pin stayed at -0.1 ps at FF behind an LVT flop,
-# a delay cell and four RVT gates, with 426 ps of setup through that flop and 44 ps at the pin, too little for a
-# second delay cell there; the flop at RVT took it to +8.0 ps on route-21's final database.
+# With step_flops set (the sizing and ECO stages, after the last repair), every step is read again once made and
+# taken back where the cell's worst setup path fell under setup_room_ps: in a trial of the sizing stage on route-21's
+# repaired database, gates with just over the room took the worst setup path from 9.0 to 6.4 ps. And a path whose
+# gates are all at RVT already (or has none) steps its launching flop instead, where every path through the flop's
+# data pins and outputs keeps setup_room_ps at SS once it has stepped. In route-21 a memory write-data pin stayed at
+# -0.1 ps at FF behind an LVT flop, a delay cell and four RVT gates, with 426 ps of setup through that flop and 44 ps
+# at the pin, too little for a second delay cell there; the flop at RVT took it to +8.0 ps on route-21's final
+# database.
 proc step_launch_flop {inst setup_room_ps} {
   global report_corner
   if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> stem vt]} { return 0 }
@@ -212,7 +215,12 @@ proc slow_hold_paths {margin_ps setup_room_ps {step_flops 0}} {
         if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> stem vt]} continue
         set slower [[ord::get_db] findMaster ${stem}[expr {$vt eq "SL" ? "L" : "R"}]]
         if {$slower eq "NULL" || [worst_through max $pin $report_corner] < $setup_room_ps} continue
+        set master [$inst getMaster]
         $inst swapMaster $slower
+        if {$step_flops && [worst_through max $pin $report_corner] < $setup_room_ps} {
+          $inst swapMaster $master
+          continue
+        }
         lappend swaps [$inst getName]
         set swapped 1
         break
