@@ -631,6 +631,87 @@ route-12 have the same floorplan.
      - 64,514
      -
      -
+   * - route-21c
+     - route-21's repaired database through the sizing stage of ccd0abf (hold steps at the launching flop, 2 ps
+       margin), by hand (runs/route-23.rst)
+     - sizing stage, stopped by the out-of-memory killer in its second detailed route (figures are the stage's
+       estimate before its reroute)
+     - +6.4
+     -
+     - +2.0
+     -
+     -
+     -
+     -
+     -
+   * - eco-11
+     - ECO stages of 676583a on route-21's final database, by hand (runs/route-23.rst)
+     - ECO finishing stage (flow's extraction only)
+     - -10.4
+     - -0.306
+     - -0.4
+     - 0
+     - 0
+     -
+     - 24 cells and 3 delay cells added, 0 moved
+     -
+   * - synth-2
+     - the flow's synthesis with XNOR2xp5 and XOR2xp5 allowed, a trial (runs/route-23.rst)
+     - synthesis; stopped in floorplanning
+     -
+     -
+     -
+     -
+     -
+     - 64,504 (8,261.7 um2 of cells against 8,649.5)
+     -
+     -
+   * - route-23
+     - route-18's routed database through the repair, sizing and finishing stages of e963840 (half-size hash cells,
+       hold steps at the launching flop), six threads, by hand (runs/route-23.rst)
+     - finishing stage, sign-off's timing, clock, power and goal checks
+     - +2.6
+     - 0
+     - +2.2
+     - 0
+     - 0 after the repair stage's reroute, 0 after the sizing stage's
+     - 64,514
+     -
+     -
+   * - eco-12
+     - ECO stages of e963840 on route-23's final database, by hand (runs/route-23.rst)
+     - ECO finishing stage (flow's extraction only)
+     - +2.5
+     - 0
+     - +1.4
+     - 0
+     - 0
+     -
+     - 24 cells added, 0 moved
+     -
+   * - route-24
+     - 676583a, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, eight threads (runs/route-23.rst)
+     - stopped in the global-route stage for the hold steps' setup check (e963840)
+     -
+     -
+     -
+     -
+     -
+     - 64,514
+     -
+     -
+   * - route-25
+     - e963840, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, eight threads (runs/route-23.rst)
+     - stopped in the repair stage for the pending list (f2e303e); tree stage and routed databases byte-identical to
+       route-18's
+     - -68.3 (routed, before repair)
+     -
+     -
+     -
+     -
+     - 64,514
+     -
+     -
 
 Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,
 without taps and fill. The design area counts standard cells and macros.

@@ -33,19 +33,19 @@ placed cells). The flow on main differs from release 1.0's in four stages. The t
 before its repair, sizes every tree buffer down to its loads, clocks a memory whose inputs need hold earlier within
 the setup of its inputs, orders the scan chains inside by clock leaf, and sizes the `scan_en` tree down to 160 ps of
 slew (runs/cts-3.rst). The global-route stage buffers only nets over 100 um instead of 50 um, and also buffers the
-nets within 20% of the slew limit (runs/route-15.rst). The repair stage aims at 25 ps of setup and then routes the
-whole block again along its guides, because a reroute of the changed nets alone never finished (route-15 to
-route-18). The last sizing stage takes setup back on the worst paths, sizes up the clock leaf of a port register
-that arrives late, and steps combinational cells with 60 ps of setup to spare to a slower threshold voltage.
+nets within 20% of the slew limit (runs/route-15.rst). The repair stage gives the hash trees' XOR and XNOR cells
+with 100 ps of setup to spare the half-size cell, which draws 40% of the internal energy, aims at 25 ps of setup, and
+then routes the whole block again along its guides, because a reroute of the changed nets alone never finished
+(route-15 to route-18). The last sizing stage takes setup back on the worst paths, sizes up the clock leaf of a port
+register that arrives late, steps combinational cells with 60 ps of setup to spare to a slower threshold voltage,
+and works off hold at FF by slower threshold voltage, on the launching flop where a path has no gate left to step.
 
-Route-19 to route-21 took route-18's routed database through that repair stage and the stages after it
-(runs/route-19.rst). Every whole-block reroute was clean by its fourth to eighth iteration, and a clean `make signoff` (route-20) repeated
-route-19 to the figure through the repair stage. Route-21, with the present flow, ends with setup +0.871 ps at SS and
-hold -0.126 ps at FF in sign-off's timing check, the hold miss at one memory write-data pin whose 41.7 ps of setup
-leave no room for the flow's delay cell. Its project clock checks pass (worst tree pin 58.9 ps at SS, port registers
-within 26.3 ps of the mean). Route-19 has 9,758.1 um2 of cells and 66,994 placed cells, both within their goals, and
-route-21 has 31.7 mW in the standard cells against 31.5 (an estimate). The power goal stays open in
-signoff/pending. No run of release 1.1 has passed sign-off, so release 1.0 remains the signed-off release.
+Route-23 took route-18's routed database, which a clean run at the same commit repeats byte for byte, through those
+stages (runs/route-23.rst). Sign-off's timing, clock and power checks read setup +2.583 ps at SS, hold +2.241 ps at
+FF, every clock item passing, and 30.879 mW in the standard cells (an estimate), within the 31.5 mW goal. The ECO on
+its final database (eco-12) added 24 cells, moved none and ended at +2.5 ps of setup and +1.4 ps of hold in the
+flow's extraction. Route-19 has 9,758.1 um2 of cells and 66,994 placed cells, both within their goals. No clean run
+of release 1.1 has passed sign-off yet, so release 1.0 remains the signed-off release.
 
 | item | state |
 |---|---|
