@@ -182,7 +182,10 @@ Eco-12 is the ECO stages of e963840 on route-23's final database, by hand on six
 Its finishing stage read setup +2.5 ps (the base's own reply-hash compare, ``u_hash_reply.tuple_q[129]``), +5.1 ps at
 the refresh queue keys (``u_maint.g_bank[0].u_refresh_queue.g_slot[2].key[42]``) and hold +1.4 ps at FF, with 24
 cells added and none moved. This time the sizing pass could take 28 cells up (eco-11: 13), among them the way
-registers that start the new paths.
+registers that start the new paths. Sign-off's ECO configuration, run with ``--only slack,clocks,frozen``, passed all
+three: setup +2.509 ps at SS, hold +1.392 ps at FF (``held_word[2]`` of bank 0's hold 3 to way 3 bank 0's
+``wd_in[2]``), every clock item, and the frozen clock tree, placement, pins and outline with the flop's threshold
+voltage step among the changes.
 
 Release attempts
 ----------------

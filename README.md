@@ -69,28 +69,38 @@ whose global-route stage made another layout from route-8's unchanged inputs for
 
 ## Targets
 
-The targets are release 1.0's. Figures are from route-12 with `signoff run` (commit 054a3a8, RTL 49c64ef), or from a
-bench run (`+test=NAME`). Timing is sign-off's, from extracted parasitics with 5% OCV.
+Release 1.0's figures are from route-12 with `signoff run` (commit 054a3a8, RTL 49c64ef). The release 1.1 column
+gives the flow at e963840 (RTL 49c64ef) in route-23 and eco-12, run by hand from route-18's routed database, which a
+clean run at that flow repeats byte for byte; `signoff run` judged them with part of its checks (slack, clocks,
+power, goals, frozen, placement, routing, drc, lvs, ir, electrical, equiv, structure, size, parasitics), and the
+project's checks marked below ran on them (runs/route-23.rst). A bench figure comes from a bench run (`+test=NAME`).
+Timing is sign-off's, from extracted parasitics with 5% OCV.
 
-| target | limit | base revision | ECO revision | source |
-|---|---|---|---|---|
-| core clock | 833 ps at SS, 0.63 V, 100 C, 5% OCV | met, WNS +7.9 ps (estimate) | met, WNS +4.9 ps (estimate) | `signoff run`, slack |
-| hold | met at SS and FF | met, +0.8 ps at FF (estimate) | met, +1.4 ps at FF (estimate) | `signoff run`, slack |
-| throughput | one result per cycle | 100% | 100% | `+test=workload` |
-| latency | fixed, at most 11 cycles | 10 cycles, spread 0 | 10 cycles, spread 0 | `+test=workload` |
-| SLVT cells | at most 25% | 13.6% of 72,202 cells | 13.7% of 72,232 cells | `scripts/check_slvt.tcl` |
-| outline | rectangle, height to width 1.3, 53% starting utilization | core 145.584 by 190.08 um (frozen), 1.306, 53.25% at the start | the same | `scripts/check_utilization.tcl` |
-| west request inputs | 333 ps input delay | met; port registers within 24.9 ps of the mean clock arrival (30 ps allowed) | met; within 24.7 ps | `signoff run`, `scripts/check_port_skew.tcl` |
-| east result outputs | 417 ps output delay | met | met | `signoff run` |
-| south credit inputs | 450 ps input delay | met | met | `signoff run` |
-| signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | `signoff run`, routing |
-| global-routing overflow | none on any layer | 0 | 0 (incremental routes) | flow, 7_1_groute |
-| static IR drop | 3% per rail | 1.78% VDD, 1.74% VSS (estimate) | 1.78% VDD, 1.74% VSS (estimate) | `signoff run`, ir |
-| cells | about 50,000 placed (first estimate), corrected to about 72,000 in doc/plan.rst | 72,202 placed (64,514 after synthesis) | 72,226 placed | `signoff run`, size |
-| clock slew | 60 ps at TT (sign-off), 60 ps on every tree pin at SS (SDC) | 42.7 ps at TT; 52.6 ps at SS, 50.5 ps at FF on every tree pin | tree frozen; 52.6 ps at SS, 50.5 ps at FF | `signoff run`, `scripts/check_clock_tree.tcl` |
-| data slew | 320 ps | met | met | `signoff run`, electrical |
-| ECO | at most 80 cells added, 150 moved | | 30 added (29 of the patch, 1 delay cell), 0 moved | `signoff run`, goals |
-| ECO equivalence | proved against the patched RTL | | proved; clock tree, macros, pins and placement unchanged | `signoff run`, equiv, rtl, frozen |
+| target | limit | release 1.0 base | release 1.0 ECO | release 1.1 flow, base (route-23) | release 1.1 flow, ECO (eco-12) | source |
+|---|---|---|---|---|---|---|
+| core clock | 833 ps at SS, 0.63 V, 100 C, 5% OCV | met, WNS +7.9 ps (estimate) | met, WNS +4.9 ps (estimate) | met, WNS +2.6 ps (estimate) | met, WNS +2.5 ps (estimate) | `signoff run`, slack |
+| hold | met at SS and FF | met, +0.8 ps at FF (estimate) | met, +1.4 ps at FF (estimate) | met, +2.2 ps at FF (estimate) | met, +1.4 ps at FF (estimate) | `signoff run`, slack |
+| throughput | one result per cycle | 100% | 100% | 100% (same RTL) | 100% (same RTL) | `+test=workload` |
+| latency | fixed, at most 11 cycles | 10 cycles, spread 0 | 10 cycles, spread 0 | 10 cycles, spread 0 (same RTL) | 10 cycles, spread 0 (same RTL) | `+test=workload` |
+| SLVT cells | at most 25% | 13.6% of 72,202 cells | 13.7% of 72,232 cells | 8.0% of 66,997 cells | not run | `scripts/check_slvt.tcl` |
+| outline | rectangle, height to width 1.3, 53% starting utilization | core 145.584 by 190.08 um (frozen), 1.306, 53.25% at the start | the same | the same outline | the same | `scripts/check_utilization.tcl` (1.0) |
+| west request inputs | 333 ps input delay | met; port registers within 24.9 ps of the mean clock arrival (30 ps allowed) | met; within 24.7 ps | met; within 24.3 ps | met | `signoff run`, `scripts/check_port_skew.tcl` |
+| east result outputs | 417 ps output delay | met | met | met | met | `signoff run` |
+| south credit inputs | 450 ps input delay | met | met | met | met | `signoff run` |
+| signal routing layers | M1 to M7 | M2 to M7 | M2 to M7 | met | not run | `signoff run`, routing |
+| global-routing overflow | none on any layer | 0 | 0 (incremental routes) | 0 | 0 (incremental routes) | flow |
+| static IR drop | 3% per rail | 1.78% VDD, 1.74% VSS (estimate) | 1.78% VDD, 1.74% VSS (estimate) | 1.78% worst rail (estimate) | not run | `signoff run`, ir |
+| cells | about 50,000 placed (first estimate), corrected to about 72,000 in doc/plan.rst | 72,202 placed (64,514 after synthesis) | 72,226 placed | 66,997 placed (64,514 after synthesis) | 24 added | `signoff run`, size |
+| clock slew | 60 ps at TT (sign-off), 60 ps on every tree pin at SS (SDC) | 42.7 ps at TT; 52.6 ps at SS, 50.5 ps at FF on every tree pin | tree frozen; 52.6 ps at SS, 50.5 ps at FF | 44.2 ps at TT; 58.2 ps at SS, 48.0 ps at FF on every tree pin | tree frozen | `signoff run`, `scripts/check_clock_tree.tcl` |
+| data slew | 320 ps | met | met | met | not run | `signoff run`, electrical |
+| ECO | at most 80 cells added, 150 moved | | 30 added (29 of the patch, 1 delay cell), 0 moved | | 24 added, 0 moved | ECO report; `signoff run`, goals (1.0) |
+| ECO equivalence | proved against the patched RTL | | proved; clock tree, macros, pins and placement unchanged | | clock tree, placement, pins and outline unchanged; equivalence not run | `signoff run`, equiv, rtl, frozen |
+| cell area (1.1 goal) | at most 10,100 um2 | 10,731.5 um2 | | 9,635.7 um2 | | `signoff run`, goals |
+| standard-cell power (1.1 goal) | at most 31.5 mW at TT on the workload | 34.3 mW (estimate) | | 30.879 mW (estimate) | | `signoff run`, power, goals |
+| placed cells (1.1 goal) | at most 69,500 | 72,202 | | 66,997 | | `signoff run`, goals |
+
+The tree aims of release 1.1 are not met: the mean `core_clk` insertion is 372.1 ps at SS (aim 250 ps), its
+register skew 77.8 ps (aim 40 ps), and the worst tree pin 58.2 ps at SS (aim 55 ps), in route-23.
 
 ## Using it
 
