@@ -83,7 +83,10 @@ run during every reset. The tree inside is built for a slew of at most 60 ps at 
 release layout (run route-12) the worst tree pin reads 52.6 ps at SS and 50.5 ps at FF. The chip should balance its
 own tree to the block's mean register arrival rather than to the clock pin, because the port budgets count from that
 mean. In the release layout the mean arrival is 362.9 ps on ``core_clk`` and 173.5 ps on ``fab_clk`` at SS, 280.8 ps
-and 132.0 ps at TT, and 233.9 ps and 108.8 ps at FF.
+and 132.0 ps at TT, and 233.9 ps and 108.8 ps at FF. Release 1.1 is not signed off yet. Its flow, in run route-23,
+gives mean arrivals of 372.1 ps on ``core_clk`` and 175.7 ps on ``fab_clk`` at SS, 281.2 ps and 129.1 ps at TT, and
+229.6 ps and 102.8 ps at FF, with the worst tree pin at 58.2 ps at SS and 48.0 ps at FF and the port registers
+within 24.3 ps of the mean at SS.
 
 Resets
 ------

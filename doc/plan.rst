@@ -282,6 +282,12 @@ again by clock leaf once the tree stands, so that a hop stays within one leaf wh
 each chain are chosen on ungated leaves within 15 ps of the mean arrival, nearest the scan pins, since they are port
 registers. Chain membership, and so the balance of the chains, does not change.
 
+After the last reroute, the sizing stage works hold at FF off by slower threshold voltage on a gate of the path,
+where the gate's worst setup path keeps 10 ps at SS once stepped. Where every gate of a hold path is at RVT already,
+the launching flop steps instead, if every path through its data inputs and outputs keeps the same room. In
+route-21 a memory write-data pin stood at -0.1 ps behind an LVT flop, a delay cell and four RVT gates, with 44 ps of
+setup at the pin, too little for another delay cell; the flop at RVT took it to +8.0 ps (runs/route-23.rst).
+
 Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67), which the platform otherwise bars. One delay cell
 replaces about three BUFx2, so the repair after the tree inserted 2,683 cells instead of 5,762 (run route-3 against
 route-2), and the input paths of the west edge no longer carry strings of six buffers.
