@@ -12,6 +12,8 @@ credits on their own 1.0 GHz clock. The block is built flat in ASAP7 with the pr
 The picture is the final layout of run route-12, drawn by `make flow-picture` (route-5 to route-12 have the same
 floorplan): the eight pin-table macros by way and bank with their pin edges (dark) facing the way channels, the
 issued and returned counter memories on the south edge, the standard-cell density in green, and the pins by edge.
+runs/adamite_fld_layout_route-23.png is the same drawing of route-23's final layout, the release 1.1 flow, written by
+the same scripts (flow/layout_dump.tcl, flow/layout_picture.py) by hand on route-23's database.
 
 ## Status
 
