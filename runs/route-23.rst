@@ -196,3 +196,18 @@ at 03:52 UTC. Route-25's tree stage and routed databases were byte-identical to 
 first step repeated route-23's (8,739 tried, 3,956 returned). With route-23's power figure the pending list's power
 row would have stood under nothing that fails, and sign-off's help says such a row must be removed, so route-25 was stopped in its repair
 stage and route-26 started from a clean checkout at f2e303e at 05:15 UTC, on eight threads.
+
+Route-26 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at f2e303e with an empty build folder, on
+eight threads, started at 05:15 UTC and not moved. Its repair stage's report, its sizing stage's report and its
+finishing stage's report are identical to route-23's (the sizing stage ran once, 1,507 s). Every base step passed:
+the project's checks on the final layout (clock tree at both modes, port register skew, scan flush of all chains,
+reset simulation, SLVT share, utilization and outline, floorplan and scan targets, constraints, macros and supplies),
+and ``signoff run`` gave::
+
+   SIGNOFF PASS adamite_fld: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +2.583 ps at SS, hold +2.241 ps at FF, 9,635.7 um2 of cells, 66,997 placed cells, 117.45 mW at TT of
+which 30.879 mW in the standard cells, and 1.78% of IR drop (the power, drop and every path through an SRAM are
+estimates on the typical-only SRAM views). Its ECO steps were still running when this record was written (the ECO
+synthesis had finished and the patch stage had started at 08:12 UTC); eco-12 shows what they are expected to give.
+

@@ -712,6 +712,17 @@ route-12 have the same floorplan.
      - 64,514
      -
      -
+   * - route-26
+     - f2e303e, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, eight threads (runs/route-23.rst)
+     - base sign-off: ``SIGNOFF PASS`` adamite_fld; ECO steps running when recorded
+     - +2.6
+     - 0
+     - +2.2
+     - 0
+     - 0 after the repair stage's reroute, 0 after the sizing stage's
+     - 64,514
+     - 66,997
+     - 15,854 (57%)
 
 Cells placed exclude the tap and end cells (4,494 up to place-4); for the routed runs they are sign-off's count,
 without taps and fill. The design area counts standard cells and macros.

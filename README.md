@@ -43,11 +43,14 @@ register that arrives late, steps combinational cells with 60 ps of setup to spa
 and works off hold at FF by slower threshold voltage, on the launching flop where a path has no gate left to step.
 
 Route-23 took route-18's routed database, which a clean run at the same commit repeats byte for byte, through those
-stages (runs/route-23.rst). Sign-off's timing, clock and power checks read setup +2.583 ps at SS, hold +2.241 ps at
-FF, every clock item passing, and 30.879 mW in the standard cells (an estimate), within the 31.5 mW goal. The ECO on
-its final database (eco-12) added 24 cells, moved none and ended at +2.5 ps of setup and +1.4 ps of hold in the
-flow's extraction. Route-19 has 9,758.1 um2 of cells and 66,994 placed cells, both within their goals. No clean run
-of release 1.1 has passed sign-off yet, so release 1.0 remains the signed-off release.
+stages (runs/route-23.rst). Route-26, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at f2e303e with an
+empty build folder on eight threads, not moved during the run, repeated route-23's repair, sizing and finishing
+stages to the report, passed every project check on the final layout and gave `SIGNOFF PASS` for adamite_fld (28
+passed): setup +2.583 ps at SS, hold +2.241 ps at FF, 9,635.7 um2 of cells, 66,997 placed cells and 30.879 mW in the
+standard cells (an estimate), so all three goals of release 1.1 are met at the base level. Its ECO steps were still
+running when this was written. The ECO on route-23's identical final database (eco-12) added 24 cells, moved none,
+and passed sign-off's slack, clock and frozen checks with setup +2.509 ps and hold +1.392 ps, but the ECO level of
+route-26 has no verdict yet. Until it has one, release 1.0 remains the signed-off release.
 
 | item | state |
 |---|---|
@@ -75,7 +78,9 @@ Release 1.0's figures are from route-12 with `signoff run` (commit 054a3a8, RTL 
 gives the flow at e963840 (RTL 49c64ef) in route-23 and eco-12, run by hand from route-18's routed database, which a
 clean run at that flow repeats byte for byte; `signoff run` judged them with part of its checks (slack, clocks,
 power, goals, frozen, placement, routing, drc, lvs, ir, electrical, equiv, structure, size, parasitics), and the
-project's checks marked below ran on them (runs/route-23.rst). A bench figure comes from a bench run (`+test=NAME`).
+project's checks marked below ran on them (runs/route-23.rst). Route-26, the clean `make signoff` at f2e303e, gave the
+base column's figures with every check (`SIGNOFF PASS` adamite_fld); its ECO level had no verdict when this was
+written. A bench figure comes from a bench run (`+test=NAME`).
 Timing is sign-off's, from extracted parasitics with 5% OCV.
 
 | target | limit | release 1.0 base | release 1.0 ECO | release 1.1 flow, base (route-23) | release 1.1 flow, ECO (eco-12) | source |
