@@ -208,6 +208,22 @@ and ``signoff run`` gave::
 
 with setup +2.583 ps at SS, hold +2.241 ps at FF, 9,635.7 um2 of cells, 66,997 placed cells, 117.45 mW at TT of
 which 30.879 mW in the standard cells, and 1.78% of IR drop (the power, drop and every path through an SRAM are
-estimates on the typical-only SRAM views). Its ECO steps were still running when this record was written (the ECO
-synthesis had finished and the patch stage had started at 08:12 UTC); eco-12 shows what they are expected to give.
+estimates on the typical-only SRAM views).
+
+The end of the working session stopped route-26 at 08:12 UTC in its ECO patch stage's detailed route, with the ECO
+synthesis done. Its ECO steps were then run again in the same clone and build folder, still at f2e303e, with ``make
+-k eco-views eco-checks eco-flow-checks eco-signoff-run SIGNOFF_FLAGS=--record`` on eight threads. That kept the ECO
+synthesis and the base and ran every ECO stage from its start. The patch and timing stages printed eco-12's lines
+above to the figure (24 cells added, 0 moved, 1,024 and 206 nets rerouted, 0 router violations, 0 delay cells), and
+every project check passed on the ECO's final layout: the clock tree in both modes (worst tree pin 58.1 ps at SS and
+48.3 ps at FF, against 60), port registers within 24.8 ps of the mean, the scan flush of all 17 chains, the reset
+simulation, SLVT 8.1% of 67,021 cells, utilization and outline, floorplan and scan targets, constraints, macros and
+supplies. ``signoff run`` on the ECO configuration gave::
+
+   SIGNOFF PASS adamite_fld_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +2.509 ps at SS, hold +1.392 ps at FF, 24 cells added, 0 moved and 69 resized, 9,639.4 um2 of cells,
+117.47 mW at TT (30.905 mW in the standard cells) and 1.78% of IR drop (estimates), mutants 29 of 30. Route-26 thus
+passes at both levels, but its ECO level came from a second ``make`` in the same folder, not from the one ``make
+signoff`` that a release needs, so route-27 repeats the whole run.
 

@@ -714,7 +714,8 @@ route-12 have the same floorplan.
      -
    * - route-26
      - f2e303e, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, eight threads (runs/route-23.rst)
-     - base sign-off: ``SIGNOFF PASS`` adamite_fld; ECO steps running when recorded
+     - ``SIGNOFF PASS`` adamite_fld; ECO steps stopped by the session's end, run again in the same folder:
+       ``SIGNOFF PASS`` adamite_fld_eco (+2.5 ps, hold +1.4 ps, 24 cells added, 0 moved)
      - +2.6
      - 0
      - +2.2
