@@ -148,7 +148,8 @@ plan was changed for each fault below.
      - high
      - No bound beyond sign-off's slack check. Setup and hold of both revisions are reported against release 1.0's,
        and the ECO's worst path keeps the base margin that it needs.
-     - the README's targets; sign-off's slack check at both levels
+     - the README's targets; sign-off's slack check at both levels. In route-27 the ECO's worst path is the base's
+       own (+2.509 ps against +2.583 ps).
    * - R2
      - The same recovery bounds in both configurations fail on the ECO alone, which adds about 30 cells and 4 um2.
      - high
@@ -169,7 +170,8 @@ plan was changed for each fault below.
        extra pin and wire take a leaf over the limit.
      - high
      - Every tree pin at most 55 ps at SS in the base, shown by the ECO revision's clock-tree check.
-     - ``scripts/check_clock_tree.tcl`` on the ECO revision
+     - ``scripts/check_clock_tree.tcl`` on the ECO revision. Not met in route-27: the base's worst tree pin is
+       58.2 ps at SS, and the ECO revision's 58.1 ps, within the 60 ps limit.
    * - R5
      - Ordering chains by clock leaf moves the chain ends, which are port registers, possibly into a gated subtree
        more than 30 ps from the mean; and the leaves do not exist yet when the chains are stitched.

@@ -80,13 +80,12 @@ The SDC takes a 50% duty cycle and a ``BUFx4_ASAP7_75t_R`` driver at each clock 
 every input. The
 uncertainties of the table are all that the block allows for the jitter of the chip's clock at the pin. Both clocks must
 run during every reset. The tree inside is built for a slew of at most 60 ps at every tree pin at SS, and in the
-release layout (run route-12) the worst tree pin reads 52.6 ps at SS and 50.5 ps at FF. The chip should balance its
-own tree to the block's mean register arrival rather than to the clock pin, because the port budgets count from that
-mean. In the release layout the mean arrival is 362.9 ps on ``core_clk`` and 173.5 ps on ``fab_clk`` at SS, 280.8 ps
-and 132.0 ps at TT, and 233.9 ps and 108.8 ps at FF. Release 1.1 is not signed off yet. Its flow, in run route-23,
-gives mean arrivals of 372.1 ps on ``core_clk`` and 175.7 ps on ``fab_clk`` at SS, 281.2 ps and 129.1 ps at TT, and
-229.6 ps and 102.8 ps at FF, with the worst tree pin at 58.2 ps at SS and 48.0 ps at FF and the port registers
-within 24.3 ps of the mean at SS.
+release layout (release 1.1, run route-27) the worst tree pin reads 58.2 ps at SS and 48.0 ps at FF. The chip should
+balance its own tree to the block's mean register arrival rather than to the clock pin, because the port budgets
+count from that mean. In the release layout the mean arrival is 372.1 ps on ``core_clk`` and 175.7 ps on ``fab_clk``
+at SS, 281.2 ps and 129.1 ps at TT, and 229.6 ps and 102.8 ps at FF. The ECO revision's means are within 0.2 ps of
+these. Release 1.0 (route-12) had 362.9 ps and 173.5 ps at SS, 280.8 ps and 132.0 ps at TT, and 233.9 ps and
+108.8 ps at FF, so a chip that was balanced to release 1.0 has to be balanced again.
 
 Resets
 ------
@@ -142,8 +141,8 @@ the FF model.
 
 In run route-6 every port path meets its budget at SS, TT and FF, the east outputs with +50.7 ps at SS. The port
 registers sit within 23.5 ps of the mean arrival at SS, 20.2 ps at TT and 18.6 ps at FF, against the 30 ps that the
-budgets allow for them. In the release layout (route-12) every port path meets its budget too, and the port
-registers sit within 24.9 ps of the mean at SS and 17.1 ps at FF (24.7 and 17.2 ps in the ECO revision).
+budgets allow for them. In the release layout (route-27) every port path meets its budget too, and the port
+registers sit within 24.3 ps of the mean at SS and 13.0 ps at FF (24.8 and 13.3 ps in the ECO revision).
 
 Power
 -----
@@ -162,15 +161,14 @@ configuration lists in its power table. The chip's bump array has to put a bump 
 sites. Another bump pitch or another orientation moves them and needs the power grid stage rerun with the chip's bump
 plan.
 
-Sign-off judges the static drop at TT with the workload's power. In the release run (route-12) that is 120.85 mW for
-the base revision and 120.87 mW for the ECO revision (runs/signoff.csv), most of it in the memories, or about 173 mA on
-each rail at 0.7 V. The drop is 1.78% on VDD (12.5 mV, at the returned-counter memory) and 1.74% on VSS (12.2 mV, at
-the issued-counter memory). Route-12's record gives the VDD figure, and sign-off's IR check on the rebuild of release
-1.0 that runs/breakdown-1.rst describes gives both, the same on VDD. Both power and drop are estimates, as noted
-below.
+Sign-off judges the static drop at TT with the workload's power. In the release run (route-27) that is 117.45 mW for
+the base revision and 117.47 mW for the ECO revision (runs/signoff.csv), of which 86.57 mW in the memories and
+30.88 mW in the standard cells, or about 168 mA on each rail at 0.7 V. The drop is 1.78% on VDD (12.4 mV, at the
+returned-counter memory) and 1.74% on VSS (12.2 mV, at the issued-counter memory) in both revisions. Both power and
+drop are estimates, as noted below.
 
 The limit of 3% per rail holds for the whole path from the supply to the cells, and the chip's own drop to the bumps
-adds to the block's. The chip therefore has to share the 3% between its levels. In route-12 this block uses about 1.8%
+adds to the block's. The chip therefore has to share the 3% between its levels. In route-27 this block uses about 1.8%
 of it on VDD (an estimate), which leaves about 1.2% (8.5 mV at 0.7 V) for the chip's grid, bumps and package.
 
 ECO revision
@@ -193,28 +191,29 @@ the full rule in sections Lookup and Configuration space. Software can tell the 
 The ECO script may add at most 80 cells and move at most 150. It keeps the clock tree, memories, pins and outline, and
 its two new flops join existing ungated ``core_clk`` leaves and two existing scan chains. Those two chains are one flop
 longer than in the base, so scan patterns are made for each revision. Built by make on the release layout (run
-route-12), the script adds 29 cells and 1 delay cell and moves none, routes clean, and ``signoff run`` proves the ECO
-netlist equivalent to the patched RTL and finds the clock tree, macros, pins and placement unchanged. Setup is +4.9 ps
-at SS and hold +1.4 ps at FF (estimates), and the ECO revision is signed off (runs/route-12.rst).
+route-27), the script adds 24 cells and moves none, routes clean, and ``signoff run`` proves the ECO netlist
+equivalent to the patched RTL and finds the clock tree, macros, pins and placement unchanged. Setup is +2.5 ps at SS
+and hold +1.4 ps at FF (estimates), and the ECO revision is signed off (runs/route-23.rst). On release 1.0's layout
+(route-12) the same script added 29 cells and 1 delay cell.
 
 Physical verification
 ---------------------
 
 The kit has no sign-off decks. For DRC, sign-off runs the flow's KLayout deck and fails on any rule that stock ASAP7
-blocks do not break. On the GDS of runs route-6 to route-12 it found no such marker. On route-6 it counted 55,913
-markers in 15 rules that stock
-blocks break too (V2.M3.AUX.2 to V7.M8.AUX.2, spacing on M1, M4 and M5, LIG.S.4-5, V0.S.1, V1.S.4 and GATE.ACTIVE.S.4),
-which it does not judge. The deck ran on 60 of the die's 300 windows of 10 um, as sign-off does for a die of this size,
-so four fifths of the die were not checked.
+blocks do not break. On the GDS of runs route-6 to route-12, route-26 and route-27 it found no such marker. On
+route-6 it counted 55,913 markers in 15 rules that stock blocks break too (V2.M3.AUX.2 to V7.M8.AUX.2, spacing on
+M1, M4 and M5, LIG.S.4-5, V0.S.1, V1.S.4 and GATE.ACTIVE.S.4), which it does not judge, and on route-27 55,416. The
+deck ran on 60 of the die's 300 windows of 10 um, as sign-off does for a die of this size, so four fifths of the die
+were not checked.
 
 For LVS, sign-off holds each cell's layout to its library's and traces the GDS's metal and vias to every pin, supplies
 included, for opens, shorts, port labels and n-wells without a tap. It extracts no device. Route-7 passes it as well.
 On route-6 it found no open
 among 72,721 nets, no short, and all 636 ports labelled. The memories have no layout and are checked as black boxes
-through their LEF pins. Route-10 to route-12 pass it too.
+through their LEF pins. Route-10 to route-12, route-26 and route-27 pass it too.
 
 Not run: DRC and LVS inside the memories, and a device-level LVS, for which the kit has no deck. ASAP7 has no antenna
-rules. The ECO layouts of eco-6, eco-9 and route-12 pass the same DRC and LVS checks.
+rules. The ECO layouts of eco-6, eco-9, route-12, route-26 and route-27 pass the same DRC and LVS checks.
 
 Estimates
 ---------
@@ -230,7 +229,11 @@ Every port is registered, so the arcs of the block's Liberty models do not pass 
 Status
 ------
 
-Release 1.0 is route-12, one ``make signoff`` from a clean checkout with an empty build folder at commit 054a3a8.
+Release 1.1 is route-27, one ``make signoff`` from a clean checkout with an empty build folder at commit 4ee09b5.
 ``signoff run`` gives ``SIGNOFF PASS`` for both revisions and every project check passes on both. The base has a
-setup slack of +7.9 ps at SS and a hold slack of +0.8 ps at FF, the ECO revision +4.9 ps and +1.4 ps (estimates).
+setup slack of +2.6 ps at SS and a hold slack of +2.2 ps at FF, the ECO revision +2.5 ps and +1.4 ps (estimates).
 ``signoff/pending`` is empty.
+
+Release 1.0 (commit 0d9adc2) is route-12, run at 054a3a8. Its setup slack was 7.9 ps in the base and 4.9 ps in the
+ECO revision, and its hold slack 0.8 ps and 1.4 ps. Release 1.1 has the same ports, pins, outline, memories and
+function, so only the views, the clock arrivals above and the figures in this note change for the chip.

@@ -227,3 +227,60 @@ with setup +2.509 ps at SS, hold +1.392 ps at FF, 24 cells added, 0 moved and 69
 passes at both levels, but its ECO level came from a second ``make`` in the same folder, not from the one ``make
 signoff`` that a release needs, so route-27 repeats the whole run.
 
+Release 1.1
+-----------
+
+Route-27 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout at 4ee09b5 with an empty build folder, on
+eight threads, started at 08:36 UTC and not moved. Since f2e303e only the README, the documents and the run records
+had changed. Its tree stage, routed, repaired, sized and final databases are byte-identical to route-26's, and so is
+the ECO revision's final database::
+
+   7_2_route.odb   4df3976d37d58e7e7a4b760885c87789   (route-26 and route-27)
+   6_final.odb     006e6736567c79538f2cb635134b82fa   (route-26 and route-27)
+   eco 6_final.odb e6ff984dd9b9b12d03ed82d3cf8a3577   (route-26 and route-27)
+
+Every step passed (``make signoff: every step passed``), every project check passed on both final layouts, and
+``signoff run`` gave::
+
+   SIGNOFF PASS adamite_fld: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS adamite_fld_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with route-26's figures above at both levels. Route-27 is release 1.1, and its ``--record`` wrote runs/signoff.csv.
+The README's layout picture was drawn by ``make flow-picture`` on route-26's final database, which is the same file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (route-12)
+     - release 1.1 (route-27)
+   * - setup at SS, base / ECO (ps)
+     - +7.874 / +4.916
+     - +2.583 / +2.509
+   * - hold at FF, base / ECO (ps)
+     - +0.83 / +1.364
+     - +2.241 / +1.392
+   * - cell area (um2)
+     - 10,731.5
+     - 9,635.7
+   * - placed cells
+     - 72,202
+     - 66,997
+   * - standard-cell power at TT (mW, estimate)
+     - 34.3
+     - 30.879
+   * - ECO cells added / moved
+     - 30 / 0
+     - 24 / 0
+   * - mean ``core_clk`` insertion at SS (ps)
+     - 362.9
+     - 372.1
+   * - worst tree pin at SS (ps)
+     - 52.6
+     - 58.2
+
+The ECO revision's worst setup path is the base's own (``p0_request_q[85]`` to ``u_hash_reply.tuple_q[129]``,
++2.509 ps against +2.583 ps). Release 1.0's worst ECO path, the configuration read from ``p5_config_address_q[1]`` to
+``p6_datum_q[0]``, reads +31.3 ps in the ECO revision and +65.9 ps in the base in the flow's own timing on the SS
+parasitics (not sign-off's), and the worst path into ``p6_datum_q`` +14.6 ps and +38.5 ps. Not met: the tree aims of
+250 ps mean insertion, 40 ps of skew and 55 ps at every tree pin.

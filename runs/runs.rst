@@ -7,9 +7,11 @@ and clock gates in place. Timing before the clock tree uses ideal clocks. Overfl
 the routed runs is from extracted parasitics, and their DRC figure is the router's marker count (sign-off's deck
 passed both). The pictures ``adamite_fld_place.png`` and ``adamite_fld_congestion.png`` are written by
 ``flow/pictures.py`` from the last run's report (``make flow-report``) and show place-4. ``adamite_fld_layout.png``
-is the final layout of route-12, the same as route-11b's (macros by way and bank, way channels, cell density and
-pins by edge), written by ``flow/layout_dump.tcl`` and ``flow/layout_picture.py`` (``make flow-picture``); route-5 to
-route-12 have the same floorplan.
+is the final layout of route-27 (release 1.1, the same as route-23's and route-26's), and
+``adamite_fld_layout_route-12.png`` that of route-12 (release 1.0, the same as route-11b's). Both show the macros by
+way and bank, the way channels, the cell density and the pins by edge, and both are written by
+``flow/layout_dump.tcl`` and ``flow/layout_picture.py`` (``make flow-picture``). Route-5 to route-27 have the same
+floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -716,6 +718,19 @@ route-12 have the same floorplan.
      - f2e303e, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, eight threads (runs/route-23.rst)
      - ``SIGNOFF PASS`` adamite_fld; ECO steps stopped by the session's end, run again in the same folder:
        ``SIGNOFF PASS`` adamite_fld_eco (+2.5 ps, hold +1.4 ps, 24 cells added, 0 moved)
+     - +2.6
+     - 0
+     - +2.2
+     - 0
+     - 0 after the repair stage's reroute, 0 after the sizing stage's
+     - 64,514
+     - 66,997
+     - 15,854 (57%)
+   * - route-27
+     - 4ee09b5 (the flow of f2e303e), ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, eight threads,
+       release 1.1 (runs/route-23.rst)
+     - ``SIGNOFF PASS`` adamite_fld and adamite_fld_eco (+2.5 ps, hold +1.4 ps, 24 cells added, 0 moved); final
+       databases of both revisions byte-identical to route-26's
      - +2.6
      - 0
      - +2.2
