@@ -248,6 +248,15 @@ Every step passed (``make signoff: every step passed``), every project check pas
 with route-26's figures above at both levels. Route-27 is release 1.1, and its ``--record`` wrote runs/signoff.csv.
 The README's layout picture was drawn by ``make flow-picture`` on route-26's final database, which is the same file.
 
+Mutants: 29 of 30 caught at both levels in both runs, the returned-counter memory's read enable stuck at 1 surviving
+as before. The control draw differs. In route-26's base run sign-off's proof found the sequencer's ``cancel`` term
+``state_q == STATE_WRITE`` stuck at 1 equivalent (20 of 20 caught, 1 proved equivalent), and in route-27's base run
+and both ECO runs it left it undecided, so it counted as a survivor (19 of 20, against a limit of 70%). ``make
+eco-cancel-equiv`` proves that mutant equivalent, and its script run by hand on the base's sources (``ECO_SRC=. yosys
+-c eco/cancel_equiv.tcl``) proves the base's identical sequencer too::
+
+   Equivalence successfully proven!
+
 .. list-table::
    :header-rows: 1
 

@@ -67,10 +67,12 @@ database is byte-identical to route-26's.
 
 The design is one flat level, so no flat timing across a hierarchy is needed. One mutant survives in every draw: a
 read enable of the returned-counter memory stuck at 1, which changes only which reads are made and never an output,
-so no test at the ports can catch it. In the ECO draw a second one survives, the `state_q == STATE_WRITE` term of the
-bank sequencer's `cancel` stuck at 1, which signoff's own proof leaves undecided. `make eco-cancel-equiv`
-(eco/cancel_equiv.tcl) proves in Yosys that it changes no output or register of the sequencer, and fails with the
-term stuck at 0 instead (runs/eco-1.rst). The power and IR figures and every path through an SRAM rest on the SRAMs'
+so no test at the ports can catch it. A second mutant, the `state_q == STATE_WRITE` term of the bank sequencer's
+`cancel` stuck at 1, is in the control draw of both levels. Sign-off's own proof left it undecided, so it counts as
+a survivor, in the ECO draws of route-26 and route-27 and in route-27's base draw, while in route-26's base draw the same proof found it
+equivalent. `make eco-cancel-equiv` (eco/cancel_equiv.tcl) proves in Yosys that it changes no output or register of
+the sequencer, and fails with the term stuck at 0 instead (runs/eco-1.rst). The ECO patches leave the sequencer
+alone, and the script run by hand on the base's sources (`ECO_SRC=. yosys -c eco/cancel_equiv.tcl`) also proves it. The power and IR figures and every path through an SRAM rest on the SRAMs'
 typical-only views, so they are estimates. Clean runs from the same stage inputs have repeated each other to the
 figure (route-10 repeated route-8 up to the repair stage, route-12 repeated route-11, and route-27 repeated route-26
 byte for byte). The exception is route-9,
