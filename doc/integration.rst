@@ -182,11 +182,14 @@ ECO revision
 With the bit clear the ECO revision behaves as the base revision at every port, and every run of the base testbench
 passes on the ECO sources (``make eco-check-function``). With the bit set, a way of the pin table hits only when its
 stored direction equals the request's canonical orientation, so a forward entry no longer claims a colliding reply that
-did not pass the NAT. Window matches keep their priority and still match on the key alone. A write to ``CONTROL``
-reaches the hit select one cycle later than the other registers, so the two requests directly behind it still use the
-old value. The ECO revision's edition of the Adamite-FLD interface specification, which ``make eco-src`` writes, gives
-the full rule in sections Lookup and Configuration space. Software can tell the revisions apart, because the base reads
-``CONTROL`` as 0 whatever was written, while the ECO revision returns the bit.
+did not pass the NAT. Where two sessions share one key and direction, the later insert takes the entry, so a reply
+without NAT that collides with a NAT session's forward entry takes it over, and the NAT session's forward packets then
+go to the plain session's engine. Window matches keep their priority and still match on the key alone. A write to
+``CONTROL`` reaches the hit select one cycle later than the other registers, so the requests taken in the two cycles
+directly after it still use the old value, and every request taken three or more cycles after it the new one. The ECO
+revision's edition of the Adamite-FLD interface specification, which ``make eco-src`` writes, gives the full rule in
+sections Lookup and Configuration space. Software can tell the revisions apart, because the base reads ``CONTROL`` as 0
+whatever was written, while the ECO revision returns the bit.
 
 The ECO script may add at most 80 cells and move at most 150. It keeps the clock tree, memories, pins and outline, and
 its two new flops join existing ungated ``core_clk`` leaves and two existing scan chains. Those two chains are one flop

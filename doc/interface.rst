@@ -97,8 +97,10 @@ Ports
 A request is taken at a rising edge of ``core_clk`` where ``req_valid`` and ``req_ready`` are both high. There is no
 other back pressure, and ``req_ready`` stays high from the end of initialization until the next reset. Results have no
 back pressure either. A credit is taken at a rising edge of ``fab_clk`` where ``crd_valid`` and ``crd_ready`` are both
-high. Outputs other than the scan outputs are driven from registers, and ``req_ready``, ``res_valid`` and ``crd_ready``
-are also gated by their reset synchronizers as described under Resets.
+high. Outside resets ``crd_ready`` falls only as back pressure, when the eight-entry credit crossing is about to fill,
+which happens only when work-counter reads hold the core's credit slots. Outputs other than the scan outputs are driven
+from registers, and ``req_ready``, ``res_valid`` and ``crd_ready`` are also gated by their reset synchronizers as
+described under Resets.
 
 Request
 -------
@@ -310,7 +312,8 @@ same orientation, and no write, by maintenance or by configuration, has been mad
 reused. It reuses that read, and its bank counts as idle for maintenance in that cycle. A run of identical lookups
 reuses one read until a write to the set occurs, after which the next lookup reads again. An empty slot or a
 configuration request ends a run. A maintenance write in the same cycle as a reusing lookup counts as after its read,
-so the lookup behind it reads again.
+so the lookup behind it reads again. An operation that changes no way of the set writes nothing and does not end a run,
+although it still takes its write cycle *w*.
 
 Window to table hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,11 +353,14 @@ as ``load + 1 - count``, saturated once.
 A counter read returns ``issued - returned`` as a signed 16-bit number, sign-extended to 64 bits. It counts every lookup
 taken before the read. The core takes credits from the crossing in order, at most one per cycle, and never in the P7
 slot of a work-counter read, which needs the read port. A credit taken from the crossing in cycle *t* updates
-``returned`` and the load at the end of cycle *t* + 1. A read whose P7 is cycle *t* + 1 or later counts it, and
-``over`` reflects it from cycle *t* + 3. The time between a credit's handshake on ``fab_clk`` and its core-side update depends on the phase of the two
-clocks, so the order of a credit and a read, or of a credit and an eligibility decision, that fall within that time is
-free. A reset of the core alone with work outstanding makes later reads negative, so the fabric should be reset together
-with the core.
+``returned`` and the load at the end of cycle *t* + 1. A read whose P7 is cycle *t* + 1 or later counts it, and ``over``
+reflects it from cycle *t* + 3. A credit taken at a ``fab_clk`` edge is written into the crossing at the next
+``fab_clk`` edge. The core can take it from the cycle that starts at the second ``core_clk`` edge after that (the third
+where the synchronizer resolves late), and later only behind earlier credits, the P7 slot of a work-counter read or
+initialization. The time between a credit's handshake on ``fab_clk`` and its core-side update depends on the phase of
+the two clocks, so the order of a credit and a read, or of a credit and an eligibility decision, that fall within that
+time is free. A reset of the core alone with work outstanding makes later reads negative, so the fabric should be reset
+together with the core.
 
 Configuration space
 -------------------
@@ -435,22 +441,24 @@ Operations are taken in this order: insert keys, then refreshes, then aging.
   from the way after the first key's way, which it never takes. The entry written
   is valid, with the key's signature, the engine, the key's orientation as direction, reply flag 0 for key 1 and 1 for
   key 2, age 0 and parity.
-* Refresh. A table hit on a way whose age is not zero queues a refresh of the request's original key and of its reply
-  key, so that one-way traffic keeps the reply entry alive too. Each bank has a four-deep refresh queue. A key already in
-  its queue is not queued again, and a key that finds its queue full is dropped. A refresh sets the age to zero on every
-  valid, good-parity way of the set that holds the key's signature. A refresh is queued at the end of the hit's P5, also when a window hit gives the engine,
-  the original key before the reply key, and identical keys once. A refresh taken from the queue in the same cycle
-  frees its place first.
+* Refresh. A table hit whose selected way (the one that gives the table hit its engine) has an age that is not zero
+  queues a refresh of the request's original key and of its reply key, so that one-way traffic keeps the reply entry
+  alive too. Each bank has a four-deep refresh queue. A key already in its queue is not queued again, and a key that
+  finds its queue full is dropped. A refresh sets the age to zero on every valid, good-parity way of the set that holds
+  the key's signature. A refresh is queued at the end of the hit's P5, also when a window hit gives the engine, the
+  original key before the reply key, and identical keys once. A refresh taken from the queue in the same cycle frees its
+  place first.
 * Aging. When ``AGE_PERIOD`` is not zero, each bank requests an aging step every ``AGE_PERIOD`` cycles and keeps the
-  request until it is served, also when ``AGE_PERIOD`` is then set to 0. Writing ``AGE_PERIOD`` restarts the count. A step takes the bank's next set, in order
-  from 0 to 255 starting at 0 after reset, adds one to the age of every valid, good-parity way, and writes a way that
-  was already at age 31 as zero. Clean invalid ways are never rewritten, and a refresh writes only the ways whose age
-  changes.
+  request until it is served, also when ``AGE_PERIOD`` is then set to 0. Writing ``AGE_PERIOD`` restarts the count, so
+  the next request is raised at the end of cycle *t* + ``AGE_PERIOD``, where *t* is the write's P6. A request that falls
+  due in cycle *t* is kept. A step takes the bank's next set, in order from 0 to 255 starting at 0 after reset, adds one
+  to the age of every valid, good-parity way, and writes a way that was already at age 31 as zero. Clean invalid ways
+  are never rewritten, and a refresh writes only the ways whose age changes.
 
 Every maintenance read checks the parity of all four ways. A way with a parity error is written back as zero, never with
-fresh parity, and counted once in ``STATUS`` when it is written back (an operation that is cancelled counts nothing).
-The count of dropped inserts in ``STATUS`` counts misses whose insert found the window full, not the requests behind
-them that inherit the drop.
+fresh parity, and counted once in ``STATUS`` at the end of the cycle in which it is written back (an operation that is
+cancelled counts nothing). The count of dropped inserts in ``STATUS`` counts misses whose insert found the window full,
+not the requests behind them that inherit the drop.
 
 Sustained rate and limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -503,17 +511,23 @@ Where requests meet
 Resets
 ------
 
-Both clocks must run during every reset. At power-up both resets must be asserted together.
+Both clocks must run during every reset. Outside resets ``fab_clk`` may stop. The core goes on, and a credit taken at
+the last edge before the stop is counted after the next ``fab_clk`` edge. At power-up both resets must be asserted
+together.
 
 ``core_rst_n``
    ``req_ready`` and ``res_valid`` fall as soon as it is asserted. The fabric side sees it through a synchronizer,
    lowers ``crd_ready`` at a ``fab_clk`` edge and acknowledges, and only then does the core's internal reset take effect.
-   So ``crd_ready`` changes only at ``fab_clk`` edges while the fabric runs, and no credit is taken while the core is in
-   reset. The core reset clears the pipeline, the window, the sequencers, the loads, the credit crossing (credits still
-   in it are lost) and every register to its reset value. After it is released, an initialization pass of 256 cycles
-   writes zero to every pin-table word and both counter memories, and ``req_ready`` rises when it ends. ``crd_ready``
-   rises once the fabric side has seen the end of initialization. Results of requests taken before the reset are never
-   delivered. The minimum length is 16 ``core_clk`` cycles and 14 ``fab_clk`` cycles, whichever is longer.
+   ``crd_ready`` falls by the fourth ``fab_clk`` edge after ``core_rst_n`` is asserted. Until then it still follows the
+   credit crossing, and a credit taken in that time is lost with the crossing. ``crd_ready`` changes only at ``fab_clk``
+   edges while the fabric runs, and no credit is taken once the core's internal reset is in effect. The core reset
+   clears the pipeline, the window, the sequencers, the loads, the credit crossing (credits still in it are lost) and
+   every register to its reset value. After it is released, an initialization pass of 256 cycles writes zero to every
+   pin-table word and both counter memories. ``req_ready`` rises at the 260th ``core_clk`` edge after the release (one
+   later where the synchronizer resolves late). After initialization ``crd_ready`` rises by the fourth ``fab_clk`` edge
+   after ``req_ready`` rises. Both ``crd_ready`` figures are one edge later where a synchronizer resolves late. Results
+   of requests taken before the reset are never delivered. The minimum length is 16 ``core_clk`` cycles and 14
+   ``fab_clk`` cycles, whichever is longer.
 
 ``fab_rst_n``
    It only lowers ``crd_ready``, at once, because the fabric is itself in reset. A credit that was already taken still
