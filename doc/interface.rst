@@ -202,8 +202,9 @@ Latency
 -------
 
 A request taken at the rising edge that ends cycle *n* has ``res_valid`` high in cycle *n* + 10, for every opcode and
-every outcome. Results leave in request order, so a request taken in every cycle gives a result in every cycle. The
-limit is 11 cycles, so one pipeline stage can still be added.
+every outcome. It is in stage Pk of the plan's pipeline in cycle *n* + *k*. Results leave in request order, so a
+request taken in every cycle gives a result in every cycle. The limit is 11 cycles, so one pipeline stage can still be
+added.
 
 Keys
 ----
@@ -417,9 +418,9 @@ Configuration space
 Register bits above each field read 0. A load read is sampled like a counter read, after every dispatch of the requests
 ahead of it. Unused addresses read 0, and writes to read-only or unused addresses are ignored. A configuration request does not
 look anything up and is not dispatched. It takes both banks in its stage P3, where a pin-table word is read or written,
-and both counter read ports in its stage P7. Registers and the indirection table are written at the end of its stage
-P6 and read in P6. Requests behind a configuration write therefore see it in request order, with the eligibility delay
-above for ``THRESHOLD`` and the indirection table.
+and a counter read also takes both counter read ports in its stage P7. Registers and the indirection table are written
+at the end of its stage P6 and read in P6. Requests behind a configuration write therefore see it in request order,
+with the eligibility delay above for ``THRESHOLD`` and the indirection table.
 
 Maintenance
 -----------

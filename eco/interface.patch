@@ -13,7 +13,7 @@
  The physical plan is in the Adamite-FLD plan, and the reasoning behind several rules is in the design review.
  
  Ports
-@@ -286,6 +288,18 @@
+@@ -287,6 +289,18 @@
  gives that way's engine, and the reply verdict is the way's reply flag. A way with a parity error never matches, and the
  lookup reports it but does not repair it.
  
@@ -32,7 +32,7 @@
  The key is also compared with the pending-key window, which holds both keys of each insert that is not yet in the
  table, and with the insert of the request one stage ahead. A window entry matches when either of its keys equals the
  original key in all 58 bits. Within an entry the key whose direction equals the request's orientation is preferred, and
-@@ -392,7 +406,7 @@
+@@ -393,7 +407,7 @@
       - ``CONTROL``
       - RW
       - 0
@@ -41,18 +41,19 @@
     * - ``0x1000`` + *i*
       - ``IT[i]``, *i* < ``IT_ENTRIES``
       - RW
-@@ -419,7 +433,9 @@
+@@ -420,7 +434,10 @@
  look anything up and is not dispatched. It takes both banks in its stage P3, where a pin-table word is read or written,
- and both counter read ports in its stage P7. Registers and the indirection table are written at the end of its stage
- P6 and read in P6. Requests behind a configuration write therefore see it in request order, with the eligibility delay
--above for ``THRESHOLD`` and the indirection table.
-+above for ``THRESHOLD`` and the indirection table. A write to ``CONTROL`` reaches the hit select one cycle later than
-+the other registers, so the requests taken in the two cycles directly after it still look up by the old value of
-+``MATCH_DIRECTION``, and every request taken three or more cycles after it by the new one, also when it reuses a read.
+ and a counter read also takes both counter read ports in its stage P7. Registers and the indirection table are written
+ at the end of its stage P6 and read in P6. Requests behind a configuration write therefore see it in request order,
+-with the eligibility delay above for ``THRESHOLD`` and the indirection table.
++with the eligibility delay above for ``THRESHOLD`` and the indirection table. A write to ``CONTROL`` reaches the hit
++select one cycle later than the other registers, so the requests taken in the two cycles directly after it still look
++up by the old value of ``MATCH_DIRECTION``, and every request taken three or more cycles after it by the new one, also
++when it reuses a read.
  
  Maintenance
  -----------
-@@ -497,6 +513,12 @@
+@@ -498,6 +515,12 @@
     * - a configuration write against engine selection
       - the first request whose P6 comes after the write's P6 reads the new indirection table entry; its eligibility
         follows two cycles later
