@@ -70,6 +70,14 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# Directed bench beside design.json's: two hits of one session in consecutive cycles, with the bank read in
+# every cycle, queue each key once
+[[extra_bench]]
+top = "refresh_queue_tb"
+files = ["build/eco/src/model/ref/fld_ref_pkg.sv", "build/eco/src/tb/fld_tb_pkg.sv",
+  "build/eco/src/tb/refresh_queue_tb.sv"]
+plusargs = ["+test=refresh_queue"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

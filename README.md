@@ -60,7 +60,7 @@ database is byte-identical to route-26's.
 |---|---|
 | specification, review table, Murphi models | written; both models pass (`make model`, about four minutes) |
 | RTL | complete and frozen at 49c64ef, `IT_ENTRIES` = 64 (runs/synth-1.rst) |
-| testbench | twelve runs pass, three of them from a random start (seeds 9, 23, 11); mutants 29 of 30; coverage 100% of lines and 99.6% of branches |
+| testbench | twelve runs pass, three of them from a random start (seeds 9, 23, 11); mutants 29 of 30; coverage 100% of lines and 99.6% of branches; a directed bench of the refresh queue (tb/refresh_queue_tb.sv) also passes and counts toward mutants and coverage outside a release run |
 | layout | route-27: GDS and views of both revisions, 0 router violations |
 | `signoff run` in full | route-27: `SIGNOFF PASS` for adamite_fld (28 passed) and adamite_fld_eco (29 passed); every project check passes on both |
 | ECO revision | patched bench and mutants pass; 24 cells added, 0 moved, proved equivalent to the patched RTL |
@@ -72,7 +72,21 @@ so no test at the ports can catch it. A second mutant, the `state_q == STATE_WRI
 a survivor, in the ECO draws of route-26 and route-27 and in route-27's base draw, while in route-26's base draw the same proof found it
 equivalent. `make eco-cancel-equiv` (eco/cancel_equiv.tcl) proves in Yosys that it changes no output or register of
 the sequencer, and fails with the term stuck at 0 instead (runs/eco-1.rst). The ECO patches leave the sequencer
-alone, and the script run by hand on the base's sources (`ECO_SRC=. yosys -c eco/cancel_equiv.tcl`) also proves it. The power and IR figures and every path through an SRAM rest on the SRAMs'
+alone, and the script run by hand on the base's sources (`ECO_SRC=. yosys -c eco/cancel_equiv.tcl`) also proves it.
+
+The design's bench misses one case of the refresh queue. When two hits of one session arrive in consecutive cycles,
+the queue finds the second hit's keys among those the first hit queued one cycle before through four precomputed
+compares (`next_equal` in `fld_maint`). With any of them stuck at 0, or its assignment removed, a key is queued
+twice, and the design's bench still passes. tb/refresh_queue_tb.sv tests this case. It keeps the bank read in every
+cycle so that the queue cannot drain, lets a NAT session hit forward and then in either direction, and lets a second
+NAT session hit right behind. If a key is queued twice, the last key finds the four-deep queue full and keeps its age.
+The bench checks the ages through configuration reads of the pin table. It fails with each of the four compares stuck
+at 0 and with the `next_equal[0][1]` assignment removed, and passes on the design. The design's bench already has the
+twelve runs that sign-off allows, so this one is a bench of its own, listed as an extra bench in both sign-off
+configurations. Sign-off counts it toward mutants and coverage, but not in its bench check and not in a release run,
+where the design's bench alone binds.
+
+The power and IR figures and every path through an SRAM rest on the SRAMs'
 typical-only views, so they are estimates. Clean runs from the same stage inputs have repeated each other to the
 figure (route-10 repeated route-8 up to the repair stage, route-12 repeated route-11, and route-27 repeated route-26
 byte for byte). The exception is route-9,
